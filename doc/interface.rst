@@ -46,8 +46,8 @@ East port
 ---------
 
 A word is transferred at each rising edge of core_clk at which eq_valid and eq_ready are both high. While eq_valid is high
-and eq_ready is low, eq_data and eq_valid are held. eq_valid is low from the first core_clk edge at which core_rst_n is
-sampled low until the core has left reset and a symbol is output. Words leave in symbol order, subcarriers 0 and 1 first.
+and eq_ready is low, eq_data and eq_valid are held. eq_valid is low from the core_clk edge after the one that samples
+core_rst_n low until the core has left reset and a symbol is output. Words leave in symbol order, subcarriers 0 and 1 first.
 No marker or framing word is sent: a symbol is 2,048 consecutive transfers, and symbols that were dropped or aborted are
 missing whole.
 
@@ -56,7 +56,7 @@ Register port
 
 The port is an AHB-Lite slave for 32-bit transfers. Every register is in the core domain, so each NONSEQ or SEQ transfer
 to the port is carried into the core domain by a request toggle with held address, data and direction, and answered by an
-acknowledge toggle with held read data and response. hreadyout is held low during that time, typically 8 to 10 hclk cycles.
+acknowledge toggle with held read data and response. hreadyout is held low during that time, 7 hclk cycles when the port is otherwise quiet.
 IDLE and BUSY transfers complete with zero wait states and OKAY.
 
 A transfer ends with an ERROR response (hreadyout low with hresp high for one cycle, then both high) when
@@ -101,7 +101,7 @@ Writing KERNEL_DATA3 stores the 128-bit entry {KERNEL_DATA3, written value ... K
 127:96, into both kernel tables at KERNEL_INDEX, and then increments KERNEL_INDEX (modulo 256). The staging registers keep
 their values, so a table can be filled by writing KERNEL_INDEX once and then four data words per entry. The kernel tables
 cannot be read back. Their contents are undefined after power-up and kept through every reset; firmware loads all entries
-in use, entry 0 with the identity kernel (tap 1 = 0x0000_4000 for three taps), before setting ENABLE.
+in use, entry 0 with the identity kernel (tap 0 = 0x0000_4000 with two taps), before setting ENABLE.
 
 STATUS.IDLE reads 1 when ENABLE is 0 and no accepted symbol remains anywhere in the block (specification, Enable and first
 symbol).

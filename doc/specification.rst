@@ -72,8 +72,9 @@ Deskew runs in the core domain and has three states.
 * Align. In each cycle, every lane whose FIFO head is a payload word pops it. A lane whose head is a marker keeps it unless
   its count is older than the newest count among the markers at the heads, in which case it pops it. A count c is older than
   c' when (c' - c) mod 65,536 lies in 1 to 32,767. The set is aligned when all four heads are markers with equal counts.
-  If the set is not aligned within 24 cycles of the first cycle in which any head held a marker, every head marker is
-  popped in the 24th cycle, and the count restarts with the next marker. This lets deskew recover when one lane has missed a
+  The comparisons are registered, so a marker takes part from its second cycle at the head. If the set is not aligned
+  within 24 cycles of the first cycle in which any head marker took part, every head marker is popped in the 24th cycle,
+  and the count restarts with the next marker. This lets deskew recover when one lane has missed a
   marker, because the remaining markers are not kept waiting for a partner that never comes.
 * Delay. An aligned set is accepted when CTRL.ENABLE is 1 and the pilot tracker is ready. Its four markers are popped in the
   cycle of alignment, their count and window position (lane 0's) are kept, and deskew waits 12 cycles (3 lane words). An
@@ -85,7 +86,7 @@ A symbol is aborted, and deskew returns to Align, when in Delay or Read any lane
 lane error, or when in Read the lane to be read has an empty FIFO or a marker at its head. An aborted symbol is counted in
 ABORT_COUNT and never reaches the read side of the symbol buffer.
 
-The first payload word leaves deskew at least 16 core cycles after the first core_clk edge at or after the rx_clk edge that
+The first payload word leaves deskew at least 21 core cycles after the first core_clk edge at or after the rx_clk edge that
 captures the last of the four markers. The testbench adds this minimum to its latency bound.
 
 Sizing. The markers of different lanes arrive up to 3 lane words apart, plus 1 word of wander. The earliest lane then holds
@@ -247,7 +248,7 @@ n + k - c. Subcarriers outside 0 to 4,095 read as zero. With x_k = X(n + k - c) 
    out = (sat16((sI + 2^13) >>> 14), sat16((sQ + 2^13) >>> 14))
 
 sat16 limits to -32,768 to 32,767. The identity kernel (tap c = 16,384 + 0j, the others zero) passes every sample
-unchanged. KERNEL_TAPS is 3. The window for a word is taken from three consecutive buffer words, so throughput does not
+unchanged. KERNEL_TAPS is 2, chosen at the first synthesis to bring the cell count nearest the plan. The window for a word is taken from three consecutive buffer words, so throughput does not
 depend on the number of taps.
 
 Rotator
@@ -317,8 +318,9 @@ test_clk     100 MHz    10 ns       every register, in scan shift, on all six cl
 Every register has a synchronous reset or none; none has an asynchronous set or reset. Each reset port is synchronous to
 its own clock at the pin.
 
-core_rst_n enters the core over a two-stage register tree, so the core is in reset from the second core_clk edge after
-core_rst_n is sampled low until the second edge after it is sampled high. eq_valid is cleared from the first edge. The
+core_rst_n enters the core over a two-stage register tree. When core_rst_n is sampled low at core_clk edge k, eq_valid is
+low after edge k+1 and every other core register holds its reset value after edge k+2, and so on until two edges after
+core_rst_n is sampled high. The
 core reset empties deskew, the pilot tracker (which restarts), both banks, the read pipeline and the output queue, and
 returns every register of the register port to its reset value. The kernel tables keep their contents. The core reset is
 forwarded through two-stage synchronizers into each lane domain, where it holds the lane's write side in reset, and into

@@ -90,14 +90,17 @@ def leakage_taps(shift):
 
 
 def corrector_taps(shift):
+    # least-squares inverse of the three-term leakage over the kernel's own offsets
+    taps = model.KERNEL_TAPS
+    centre = (taps - 1) // 2
     leak = leakage_taps(shift)
-    matrix = np.zeros((5, 3))
-    for k in range(3):
+    matrix = np.zeros((taps + 2, taps))
+    for k in range(taps):
         matrix[k:k + 3, k] = leak
-    target = np.zeros(5)
-    target[2] = 1.0
-    taps, *_ = np.linalg.lstsq(matrix, target, rcond=None)
-    return taps
+    target = np.zeros(taps + 2)
+    target[centre + 1] = 1.0
+    solution, *_ = np.linalg.lstsq(matrix, target, rcond=None)
+    return solution
 
 
 def kernel_entry(taps):
@@ -115,9 +118,12 @@ def realistic_kernel(index):
 def random_kernel(rng, index):
     if index == 0:
         return model.IDENTITY_KERNEL
-    taps = [complex(rng.integers(-20000, 20000), rng.integers(-20000, 20000)) / 16384 for _ in range(3)]
-    taps[1] += 1.0
-    return kernel_entry(taps) | (int(rng.integers(0, 1 << 32)) << 96)
+    taps = [complex(rng.integers(-20000, 20000), rng.integers(-20000, 20000)) / 16384 for _ in range(model.KERNEL_TAPS)]
+    taps[(model.KERNEL_TAPS - 1) // 2] += 1.0
+    filler = 0
+    for k in range(model.KERNEL_TAPS, 4):
+        filler |= int(rng.integers(0, 1 << 32)) << (32 * k)
+    return kernel_entry(taps) | filler
 
 
 class Channel:

@@ -2,7 +2,7 @@
 
 import math
 
-KERNEL_TAPS = 3
+KERNEL_TAPS = 2
 SYMBOL_WORDS = 2048
 SUBCARRIERS = 4096
 PILOTS = 256
@@ -222,7 +222,7 @@ def correct_symbol(words, start, table, taps=KERNEL_TAPS):
     return [out[2 * w] | (out[2 * w + 1] << 32) for w in range(SYMBOL_WORDS)]
 
 
-IDENTITY_KERNEL = 0x4000 << 32
+IDENTITY_KERNEL = 0x4000 << (32 * ((KERNEL_TAPS - 1) // 2))
 
 
 class Tsc:

@@ -1,6 +1,6 @@
 package tsc_pkg;
 
-  localparam int KERNEL_TAPS = 3;
+  localparam int KERNEL_TAPS = 2;
 
   localparam logic [35:0] MARKER_PATTERN = 36'h9E3779B97;
 
