@@ -12,6 +12,12 @@
     "rtl/tsc_cordic.sv",
     "rtl/tsc_divider.sv",
     "rtl/tsc_fit_products.sv",
+    "rtl/tsc_carry_save.sv",
+    "rtl/tsc_compress.sv",
+    "rtl/tsc_booth_row.sv",
+    "rtl/tsc_pilot_digit.sv",
+    "rtl/tsc_pilot_product.sv",
+    "rtl/tsc_fit_accumulator.sv",
     "rtl/tsc_pilot_tracker.sv",
     "rtl/tsc_symbol_buffer.sv",
     "rtl/tsc_leakage_corrector.sv",

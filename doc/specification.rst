@@ -228,7 +228,8 @@ Start values. The symbol is corrected with
    shift_start = (2^19 - E_last 2^11) mod 2^28    shift_step = E_last mod 2^28
 
 Dividers. Both quotients are formed at once by two radix-4 dividers on the magnitudes, 28 quotient bits in 14 steps, after
-a test for overflow that selects the saturated value. The products of the sums are formed in pipelined multipliers.
+a test for overflow that selects the saturated value. The sums are kept in an equivalent form that lets most of the
+products be formed while the last pilot's phase is extracted, in carry-save accumulators of radix-4 digits.
 
 Leakage corrector
 -----------------
@@ -286,21 +287,20 @@ so only the fit and the corrector and rotator pipelines count.
 Step                                                        Cycles
 ==========================================================  ======
 Ingest register                                             1
-Conjugate product (reference read before the pilot)         2
-Phase extraction, two CORDIC iterations a cycle             8
-Window step removal, unwrap and sum update                  2
-Products of the sums, denominator and numerators            3
-Both divides in parallel (overflow test and 14 steps)       15
-Rate, ramp and start values                                 3
-Read start, SRAM read and bank select                       4
-Kernel address, table read and window                       2
-Corrector multiply and sum                                  4
+Conjugate product (reference multiples formed in advance)   3
+Phase extraction, one CORDIC iteration a cycle              14
+Last pilot's terms into the numerators                      2
+Numerator magnitudes                                        1
+Both divides in parallel (overflow test and 14 steps)       14
+Ramp, phase, rate and start values                          2
+Read start, SRAM read, pair, row and bank-select registers   5
+Kernel table read, corrector products and sum               4
 Rotator multiply                                            3
 Output queue and east register                              2
-Total                                                       49
+Total                                                       51
 ==========================================================  ======
 
-The phase extractor accepts one pilot every 8 cycles, so only the divides run once per symbol. The measured figure is in
+The phase extractor has two CORDIC units that take alternate pilots, each one iteration a cycle, so together they accept one pilot every 8 cycles and only the divides run once per symbol. The first words of a Full bank are read ahead of the fit, so the read start costs no SRAM cycle after it. The testbench counts the core_clk edge that transfers the word, one more than the table. The measured figure is in
 the README's table of results.
 
 Clocks and resets

@@ -6,183 +6,148 @@ module tsc_cordic (
   input  logic [24:0] x_in,
   input  logic [24:0] y_in,
   input  logic [15:0] angle_offset,
-  output logic        angle_valid,
-  output logic [15:0] angle
+  output logic        request,
+  output logic        done,
+  output logic        angle_up,
+  output logic [15:0] angle_high,
+  output logic [15:0] angle_low
 );
 
-  // two iterations per cycle: step 0 does the half-turn fold and iteration 0, step s (1 to 6)
-  // iterations 2s-1 and 2s, step 7 iteration 13 and the sign-only iteration 14
+  // one iteration per cycle: the start cycle folds and does iteration 0, then iterations 1 to 13;
+  // iteration 14 only picks angle_high or angle_low by the final sign of y, and T[15] is 0
   logic        running;
-  logic [2:0]  step;
+  logic [3:0]  step;
+  logic [13:1] shift_select;
   logic [24:0] x;
   logic [24:0] y;
   logic [15:0] z;
 
-  logic [2:0]  step_now;
-  logic        fold;
+  // fold and iteration 0: x = |x| + |y|, y = +/-(|y| - |x|)
+  logic        x_negative;
+  logic        y_negative;
+  logic        y_zero;
+  logic        first_up;
+  logic        x_invert;
+  logic        y_invert;
+  logic [24:0] fold_x_sum;
+  logic [24:0] fold_x_carry;
+  logic [24:0] fold_y_sum;
+  logic [24:0] fold_y_carry;
   logic [24:0] x_first;
   logic [24:0] y_first;
   logic [15:0] z_first;
-  logic [24:0] x_shift_first;
-  logic [24:0] y_shift_first;
-  logic [15:0] table_first;
-  logic [24:0] x_second;
-  logic [24:0] y_second;
-  logic [15:0] z_second;
-  logic [24:0] x_shift_second;
-  logic [24:0] y_shift_second;
-  logic [15:0] table_second;
-  logic        up_first;
-  logic        up_second;
-  logic [25:0] x_sum_first;
-  logic [25:0] y_sum_first;
-  logic [25:0] x_sum_second;
-  logic [25:0] y_sum_second;
 
-  assign step_now = start ? 3'd0 : step;
-  assign fold = x_in[24];
+  assign x_negative = x_in[24];
+  assign y_negative = y_in[24];
+  assign y_zero = y_in == 25'd0;
+  assign first_up = x_negative ? y_negative || y_zero : !y_negative;
+  assign x_invert = x_negative ^ first_up;
+  assign y_invert = y_negative ^ !first_up;
 
-  // first iteration of the cycle
+  tsc_carry_save #(.WIDTH(25)) u_fold_x (
+    .a    (x_in ^ {25{x_negative}}),
+    .b    (y_in ^ {25{y_negative}}),
+    .c    ({23'd0, x_negative && y_negative, x_negative ^ y_negative}),
+    .sum  (fold_x_sum),
+    .carry(fold_x_carry)
+  );
+
+  tsc_carry_save #(.WIDTH(25)) u_fold_y (
+    .a    (x_in ^ {25{x_invert}}),
+    .b    (y_in ^ {25{y_invert}}),
+    .c    ({23'd0, x_invert && y_invert, x_invert ^ y_invert}),
+    .sum  (fold_y_sum),
+    .carry(fold_y_carry)
+  );
+
+  assign x_first = fold_x_sum + fold_x_carry;
+  assign y_first = fold_y_sum + fold_y_carry;
+  assign z_first = {x_negative, 15'd0} + (first_up ? 16'd8192 : 16'd57344);
+
+  // iterations 1 to 13
+  logic        up;
+  logic [24:0] x_shifted;
+  logic [24:0] y_shifted;
+  logic [24:0] x_next;
+  logic [24:0] y_next;
+  logic [15:0] table_value;
+  logic [15:0] z_next;
+
   always_comb begin
-    case (step_now)
-      3'd1: begin
-        x_shift_first = {{1{x[24]}}, x[24:1]};
-        y_shift_first = {{1{y[24]}}, y[24:1]};
-        table_first = 16'd4836;
-      end
-      3'd2: begin
-        x_shift_first = {{3{x[24]}}, x[24:3]};
-        y_shift_first = {{3{y[24]}}, y[24:3]};
-        table_first = 16'd1297;
-      end
-      3'd3: begin
-        x_shift_first = {{5{x[24]}}, x[24:5]};
-        y_shift_first = {{5{y[24]}}, y[24:5]};
-        table_first = 16'd326;
-      end
-      3'd4: begin
-        x_shift_first = {{7{x[24]}}, x[24:7]};
-        y_shift_first = {{7{y[24]}}, y[24:7]};
-        table_first = 16'd81;
-      end
-      3'd5: begin
-        x_shift_first = {{9{x[24]}}, x[24:9]};
-        y_shift_first = {{9{y[24]}}, y[24:9]};
-        table_first = 16'd20;
-      end
-      3'd6: begin
-        x_shift_first = {{11{x[24]}}, x[24:11]};
-        y_shift_first = {{11{y[24]}}, y[24:11]};
-        table_first = 16'd5;
-      end
-      3'd7: begin
-        x_shift_first = {{13{x[24]}}, x[24:13]};
-        y_shift_first = {{13{y[24]}}, y[24:13]};
-        table_first = 16'd1;
-      end
-      default: begin
-        x_shift_first = x_in;
-        y_shift_first = y_in;
-        table_first = 16'd0;
-      end
+    case (step)
+      4'd1: table_value = 16'd4836;
+      4'd2: table_value = 16'd2555;
+      4'd3: table_value = 16'd1297;
+      4'd4: table_value = 16'd651;
+      4'd5: table_value = 16'd326;
+      4'd6: table_value = 16'd163;
+      4'd7: table_value = 16'd81;
+      4'd8: table_value = 16'd41;
+      4'd9: table_value = 16'd20;
+      4'd10: table_value = 16'd10;
+      4'd11: table_value = 16'd5;
+      4'd12: table_value = 16'd3;
+      default: table_value = 16'd1;
     endcase
   end
 
-  // the fold negates both inputs when x is negative; otherwise rotate toward y = 0
-  assign up_first = start ? fold : y[24];
-  assign x_sum_first = {start ? 25'd0 : x, 1'b1} + {(start ? x_shift_first : y_shift_first) ^ {25{up_first}}, up_first};
-  assign y_sum_first = {start ? 25'd0 : y, 1'b1} + {(start ? y_shift_first : x_shift_first) ^ {25{start ? fold : ~y[24]}}, start ? fold : ~y[24]};
-  assign x_first = x_sum_first[25:1];
-  assign y_first = y_sum_first[25:1];
-  assign z_first = start ? {fold, 15'd0} : (y[24] ? z - table_first : z + table_first);
-
-  // second iteration of the cycle
+  // the shift is a one-hot select from a register rather than a shifter, to keep it short
   always_comb begin
-    case (step_now)
-      3'd1: begin
-        x_shift_second = {{2{x_first[24]}}, x_first[24:2]};
-        y_shift_second = {{2{y_first[24]}}, y_first[24:2]};
-        table_second = 16'd2555;
-      end
-      3'd2: begin
-        x_shift_second = {{4{x_first[24]}}, x_first[24:4]};
-        y_shift_second = {{4{y_first[24]}}, y_first[24:4]};
-        table_second = 16'd651;
-      end
-      3'd3: begin
-        x_shift_second = {{6{x_first[24]}}, x_first[24:6]};
-        y_shift_second = {{6{y_first[24]}}, y_first[24:6]};
-        table_second = 16'd163;
-      end
-      3'd4: begin
-        x_shift_second = {{8{x_first[24]}}, x_first[24:8]};
-        y_shift_second = {{8{y_first[24]}}, y_first[24:8]};
-        table_second = 16'd41;
-      end
-      3'd5: begin
-        x_shift_second = {{10{x_first[24]}}, x_first[24:10]};
-        y_shift_second = {{10{y_first[24]}}, y_first[24:10]};
-        table_second = 16'd10;
-      end
-      3'd6: begin
-        x_shift_second = {{12{x_first[24]}}, x_first[24:12]};
-        y_shift_second = {{12{y_first[24]}}, y_first[24:12]};
-        table_second = 16'd3;
-      end
-      3'd7: begin
-        x_shift_second = 25'd0;
-        y_shift_second = 25'd0;
-        table_second = 16'd1;
-      end
-      default: begin
-        x_shift_second = x_first;
-        y_shift_second = y_first;
-        table_second = 16'd8192;
-      end
-    endcase
-  end
-
-  assign up_second = y_first[24];
-  assign x_sum_second = {x_first, 1'b1} + {y_shift_second ^ {25{up_second}}, up_second};
-  assign y_sum_second = {y_first, 1'b1} + {x_shift_second ^ {25{~up_second}}, ~up_second};
-  assign x_second = x_sum_second[25:1];
-  assign y_second = y_sum_second[25:1];
-
-  // the unwrap offset is taken out of the angle in the last step
-  always_comb begin
-    if (step_now == 3'd7) begin
-      z_second = (up_second ? z_first - table_second : z_first + table_second) - angle_offset;
-    end else begin
-      z_second = up_second ? z_first - table_second : z_first + table_second;
+    x_shifted = '0;
+    y_shifted = '0;
+    for (int i = 1; i <= 13; i++) begin
+      x_shifted = x_shifted | ({25{shift_select[i]}} & 25'($signed(x) >>> i));
+      y_shifted = y_shifted | ({25{shift_select[i]}} & 25'($signed(y) >>> i));
     end
   end
+
+  assign up = !y[24];
+  assign x_next = x + (y_shifted ^ {25{!up}}) + 25'(!up);
+  assign y_next = y + (x_shifted ^ {25{up}}) + 25'(up);
+  assign z_next = up ? z + table_value : z - table_value;
+
+  // the offset is wanted one cycle before the last iteration
+  assign request = running && step == 4'd12;
 
   // sequencing
   always_ff @(posedge core_clk) begin
     if (core_rst || clear) begin
       running <= 1'b0;
-      step <= 3'd0;
-      angle_valid <= 1'b0;
+      step <= 4'd0;
+      shift_select <= '0;
+      done <= 1'b0;
     end else begin
-      angle_valid <= running && step == 3'd7;
+      done <= running && step == 4'd13;
       if (start) begin
         running <= 1'b1;
-        step <= 3'd1;
+        step <= 4'd1;
+        shift_select <= 13'd1;
       end else if (running) begin
-        running <= step != 3'd7;
-        step <= step + 3'd1;
+        running <= step != 4'd13;
+        step <= step + 4'd1;
+        shift_select <= {shift_select[12:1], 1'b0};
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (start || running) begin
-      x <= x_second;
-      y <= y_second;
-      z <= z_second;
+    if (start) begin
+      x <= x_first;
+      y <= y_first;
+      z <= z_first;
+    end else if (running) begin
+      x <= x_next;
+      y <= y_next;
+      z <= z_next;
     end
-    if (running && step == 3'd7) begin
-      angle <= z_second;
+  end
+
+  // iteration 14 adds +/-1 by the sign of y_next, so both candidates are kept with the offset removed
+  always_ff @(posedge core_clk) begin
+    if (running && step == 4'd13) begin
+      angle_up <= !y_next[24];
+      angle_high <= z_next + 16'd1 - angle_offset;
+      angle_low <= z_next - 16'd1 - angle_offset;
     end
   end
 

@@ -11,7 +11,7 @@ module tsc_divider #(
   input  logic [30:0]                divisor_triple,
   output logic                       overflow,
   output logic [27:0]                quotient,
-  output logic [27:0]                quotient_negated
+  output logic [27:0]                quotient_less
 );
 
   // the dividend is magnitude 2^SCALE; its bits above 27 start the remainder
@@ -27,8 +27,10 @@ module tsc_divider #(
   logic [31:0] less_double;
   logic [31:0] less_triple;
   logic [1:0]  digit;
-  logic [28:0] remainder_next;
-  logic [25:0] quotient_negated_less;
+  // bits 30:29 of the new remainder are zero, since it is below the divisor
+  // verilator lint_off UNUSEDSIGNAL
+  logic [30:0] remainder_next;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign partial = {remainder[28:0], dividend_low[27:26]};
   assign less_single = {1'b0, partial} - {3'b0, divisor};
@@ -38,21 +40,18 @@ module tsc_divider #(
   always_comb begin
     if (!less_triple[31]) begin
       digit = 2'd3;
-      remainder_next = less_triple[28:0];
+      remainder_next = less_triple[30:0];
     end else if (!less_double[31]) begin
       digit = 2'd2;
-      remainder_next = less_double[28:0];
+      remainder_next = less_double[30:0];
     end else if (!less_single[31]) begin
       digit = 2'd1;
-      remainder_next = less_single[28:0];
+      remainder_next = less_single[30:0];
     end else begin
       digit = 2'd0;
-      remainder_next = partial[28:0];
+      remainder_next = partial;
     end
   end
-
-  // the negated quotient is kept alongside, so the sign costs no adder at the end
-  assign quotient_negated_less = quotient_negated[25:0] - 26'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -64,17 +63,18 @@ module tsc_divider #(
     end
   end
 
+  // quotient_less is kept as quotient - 1 by digit selection alone, so -quotient is ~quotient_less
   always_ff @(posedge core_clk) begin
     if (load) begin
       remainder <= REMAINDER_WIDTH'(magnitude >> (28 - SCALE));
       dividend_low <= {magnitude[27-SCALE:0], SCALE'(0)};
       quotient <= '0;
-      quotient_negated <= '0;
+      quotient_less <= '1;
     end else if (steps_left != 4'd0) begin
       remainder <= REMAINDER_WIDTH'(remainder_next);
       dividend_low <= {dividend_low[25:0], 2'b00};
       quotient <= {quotient[25:0], digit};
-      quotient_negated <= {digit == 2'd0 ? quotient_negated[25:0] : quotient_negated_less, 2'd0 - digit};
+      quotient_less <= digit == 2'd0 ? {quotient_less[25:0], 2'd3} : {quotient[25:0], digit - 2'd1};
     end
     if (steps_left == 4'd14) begin
       overflow <= remainder >= REMAINDER_WIDTH'(divisor);

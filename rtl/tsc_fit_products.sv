@@ -1,11 +1,9 @@
 module tsc_fit_products (
   input  logic               core_clk,
-  input  logic [4:0]         fit_step,
+  input  logic [5:0]         fit_step,
   input  logic [8:0]         pilot_count,
   input  logic [15:0]        distance_sum,
   input  logic [22:0]        distance_square_sum,
-  input  logic signed [24:0] intercept_weight,
-  input  logic signed [17:0] moment_weight,
   input  logic signed [32:0] phase_sum,
   input  logic signed [39:0] phase_moment,
   input  logic               last_valid,
@@ -19,189 +17,207 @@ module tsc_fit_products (
   output logic [55:0]        intercept_magnitude
 );
 
-  // Two multiply-accumulators take one 40 x 10 bit chunk product per cycle, in the order below (fit_step).
-  //   slope:     1-3 D0' = S0 T2 - T1 T1, 6-8 T1 Y0 - S0 R, 11-12 + T1 w
-  //   intercept: 6-10 (2 T2 - 255 T1) Y0 + (255 S0 - 2 T1) R, 11-12 + (2 T2 - 255 T1) w
-  // The last pilot's angle w arrives at step 11; its own count and T2 term finish D0 at step 5.
-  logic signed [39:0] slope_wide;
-  logic signed [9:0]  slope_chunk;
-  logic [1:0]         slope_shift;
-  logic               slope_subtract;
-  logic               slope_take;
-  logic               slope_first;
-  logic signed [39:0] intercept_wide;
-  logic signed [9:0]  intercept_chunk;
-  logic [1:0]         intercept_shift;
-  logic               intercept_take;
-  logic               intercept_first;
-
-  always_comb begin
-    slope_wide = 40'(phase_sum);
-    slope_chunk = {2'b0, distance_sum[7:0]};
-    slope_shift = 2'd0;
-    slope_subtract = 1'b0;
-    slope_take = 1'b1;
-    slope_first = 1'b0;
-    case (fit_step)
-      5'd1: begin
-        slope_wide = 40'(distance_square_sum);
-        slope_chunk = {1'b0, pilot_count};
-        slope_first = 1'b1;
-      end
-      5'd2: begin
-        slope_wide = 40'(distance_sum);
-        slope_subtract = 1'b1;
-      end
-      5'd3: begin
-        slope_wide = 40'(distance_sum);
-        slope_chunk = {2'b0, distance_sum[15:8]};
-        slope_shift = 2'd1;
-        slope_subtract = 1'b1;
-      end
-      5'd6: begin
-        slope_first = 1'b1;
-      end
-      5'd7: begin
-        slope_chunk = {2'b0, distance_sum[15:8]};
-        slope_shift = 2'd1;
-      end
-      5'd8: begin
-        slope_wide = phase_moment;
-        slope_chunk = {1'b0, pilot_count};
-        slope_subtract = 1'b1;
-      end
-      5'd11: begin
-        slope_wide = 40'(distance_sum);
-        slope_chunk = {2'b0, last_angle[7:0]};
-        slope_take = last_valid;
-      end
-      5'd12: begin
-        slope_wide = 40'(distance_sum);
-        slope_chunk = 10'($signed(last_angle[15:8]));
-        slope_shift = 2'd1;
-        slope_take = last_valid;
-      end
-      default: begin
-        slope_take = 1'b0;
-      end
-    endcase
-  end
-
-  always_comb begin
-    intercept_wide = 40'(phase_sum);
-    intercept_chunk = {2'b0, intercept_weight[7:0]};
-    intercept_shift = 2'd0;
-    intercept_take = 1'b1;
-    intercept_first = 1'b0;
-    case (fit_step)
-      5'd6: begin
-        intercept_first = 1'b1;
-      end
-      5'd7: begin
-        intercept_chunk = {2'b0, intercept_weight[15:8]};
-        intercept_shift = 2'd1;
-      end
-      5'd8: begin
-        intercept_chunk = 10'($signed(intercept_weight[24:16]));
-        intercept_shift = 2'd3;
-      end
-      5'd9: begin
-        intercept_wide = phase_moment;
-        intercept_chunk = {1'b0, moment_weight[8:0]};
-      end
-      5'd10: begin
-        intercept_wide = phase_moment;
-        intercept_chunk = 10'($signed(moment_weight[17:9]));
-        intercept_shift = 2'd2;
-      end
-      5'd11: begin
-        intercept_wide = 40'(intercept_weight);
-        intercept_chunk = {2'b0, last_angle[7:0]};
-        intercept_take = last_valid;
-      end
-      5'd12: begin
-        intercept_wide = 40'(intercept_weight);
-        intercept_chunk = 10'($signed(last_angle[15:8]));
-        intercept_shift = 2'd1;
-        intercept_take = last_valid;
-      end
-      default: begin
-        intercept_take = 1'b0;
-      end
-    endcase
-  end
-
-  // chunk products
-  logic signed [49:0] slope_product;
-  logic [1:0]         slope_product_shift;
-  logic               slope_product_subtract;
-  logic               slope_product_take;
-  logic               slope_product_first;
-  logic signed [49:0] intercept_product;
-  logic [1:0]         intercept_product_shift;
-  logic               intercept_product_take;
-  logic               intercept_product_first;
+  // steps (fit_step, cycles after the last pilot's word):
+  //   1      weight Ca = 2 T2 - 255 T1; 7 weight Cr = 255 S0 - 2 T1 (S0 with the last pilot from step 7)
+  //   8-11   D0 = S0 T2 - T1 T1 in the slope accumulator, 12 to binary, 13 triple
+  //   13-16  slope T1 Y0 - S0 R, 13-17 intercept Ca Y0 + Cr R, most significant digits first
+  //   18-19  the last pilot's angle w times T1 and Ca added in, 20 numerator magnitudes to the dividers
+  logic [24:0] intercept_weight;
+  logic [17:0] moment_weight;
 
   always_ff @(posedge core_clk) begin
-    slope_product_take <= slope_take;
-    intercept_product_take <= intercept_take;
-    if (slope_take) begin
-      slope_product <= slope_wide * slope_chunk;
-      slope_product_shift <= slope_shift;
-      slope_product_subtract <= slope_subtract;
-      slope_product_first <= slope_first;
+    if (fit_step == 6'd1) begin
+      intercept_weight <= {distance_square_sum, 1'b0} + 25'(distance_sum) - {1'b0, distance_sum, 8'd0};
     end
-    if (intercept_take) begin
-      intercept_product <= intercept_wide * intercept_chunk;
-      intercept_product_shift <= intercept_shift;
-      intercept_product_first <= intercept_first;
+    if (fit_step == 6'd7) begin
+      moment_weight <= {1'b0, pilot_count, 8'd0} - 18'(pilot_count) - {1'b0, distance_sum, 1'b0};
     end
   end
 
-  // accumulation, modulo the width of each numerator; shift codes 0, 1, 2, 3 are 0, 8, 9, 16 bits
-  logic [47:0] slope_term;
-  logic [55:0] intercept_term;
+  // phases, one step ahead of the decode
+  logic denominator_run;
+  logic denominator_first;
+  logic slope_run;
+  logic slope_first;
+  logic intercept_run;
+  logic intercept_first;
+  logic angle_first;
+  logic angle_second;
+
+  always_ff @(posedge core_clk) begin
+    denominator_run <= fit_step >= 6'd7 && fit_step <= 6'd10;
+    denominator_first <= fit_step == 6'd7;
+    slope_run <= fit_step >= 6'd12 && fit_step <= 6'd15;
+    slope_first <= fit_step == 6'd12;
+    intercept_run <= fit_step >= 6'd12 && fit_step <= 6'd16;
+    intercept_first <= fit_step == 6'd12;
+    angle_first <= fit_step == 6'd17;
+    angle_second <= fit_step == 6'd18;
+  end
+
+  // short operands, shifted out most significant digits first; a subtracted operand is inverted,
+  // which negates each of its radix-4 digits
+  logic [16:0] slope_digits_a;
+  logic [16:0] slope_digits_b;
+  logic [30:0] intercept_digits_a;
+  logic [30:0] intercept_digits_b;
+
+  always_ff @(posedge core_clk) begin
+    if (fit_step == 6'd7) begin
+      slope_digits_a <= {7'd0, pilot_count, 1'b0};
+      slope_digits_b <= ~{distance_sum, 1'b0};
+    end else if (fit_step == 6'd12) begin
+      slope_digits_a <= {distance_sum, 1'b0};
+      slope_digits_b <= ~{7'd0, pilot_count, 1'b0};
+    end else begin
+      slope_digits_a <= {slope_digits_a[12:0], 4'd0};
+      slope_digits_b <= {slope_digits_b[12:0], 4'd0};
+    end
+    if (fit_step == 6'd12) begin
+      intercept_digits_a <= {{5{intercept_weight[24]}}, intercept_weight, 1'b0};
+      intercept_digits_b <= {{12{moment_weight[17]}}, moment_weight, 1'b0};
+    end else begin
+      intercept_digits_a <= {intercept_digits_a[24:0], 6'd0};
+      intercept_digits_b <= {intercept_digits_b[24:0], 6'd0};
+    end
+  end
+
+  // operands by phase; the angle's eight digits are split over two steps and shifted through the
+  // long operands, since the totals are not shifted then
+  logic [4:0]         slope_bits_a;
+  logic [4:0]         slope_bits_b;
+  logic [32:0]        slope_long_a;
+  logic [39:0]        slope_long_b;
+  logic [6:0]         intercept_bits_a;
+  logic [6:0]         intercept_bits_b;
+  logic [32:0]        intercept_long_a;
+  logic [39:0]        intercept_long_b;
+  logic signed [39:0] weight_wide;
+
+  assign weight_wide = 40'($signed(intercept_weight));
+
+  always_comb begin
+    if (angle_first) begin
+      slope_bits_a = {last_angle[3:0], 1'b0};
+      slope_bits_b = last_angle[7:3];
+      slope_long_a = 33'(distance_sum);
+      slope_long_b = 40'(distance_sum) << 4;
+      intercept_bits_a = {last_angle[5:0], 1'b0};
+      intercept_bits_b = last_angle[11:5];
+      intercept_long_a = weight_wide[32:0];
+      intercept_long_b = weight_wide << 6;
+    end else if (angle_second) begin
+      slope_bits_a = last_angle[11:7];
+      slope_bits_b = last_angle[15:11];
+      slope_long_a = 33'(distance_sum) << 8;
+      slope_long_b = 40'(distance_sum) << 12;
+      intercept_bits_a = 7'd0;
+      intercept_bits_b = {{2{last_angle[15]}}, last_angle[15:11]};
+      intercept_long_a = weight_wide[32:0];
+      intercept_long_b = weight_wide << 12;
+    end else begin
+      slope_bits_a = slope_digits_a[16:12];
+      slope_bits_b = slope_digits_b[16:12];
+      slope_long_a = denominator_run ? 33'(distance_square_sum) : phase_sum;
+      slope_long_b = denominator_run ? 40'(distance_sum) : phase_moment;
+      intercept_bits_a = intercept_digits_a[30:24];
+      intercept_bits_b = intercept_digits_b[30:24];
+      intercept_long_a = phase_sum;
+      intercept_long_b = phase_moment;
+    end
+  end
+
   logic [47:0] slope_sum;
+  logic [47:0] slope_carry;
   logic [55:0] intercept_sum;
+  logic [55:0] intercept_carry;
+  logic        angle_take;
 
-  always_comb begin
-    case (slope_product_shift)
-      2'd1: slope_term = 48'(slope_product) << 8;
-      default: slope_term = 48'(slope_product);
-    endcase
-    case (intercept_product_shift)
-      2'd1: intercept_term = 56'(intercept_product) << 8;
-      2'd2: intercept_term = 56'(intercept_product) << 9;
-      2'd3: intercept_term = 56'(intercept_product) << 16;
-      default: intercept_term = 56'(intercept_product);
-    endcase
-  end
+  assign angle_take = (angle_first || angle_second) && last_valid;
 
+  tsc_fit_accumulator #(
+    .WIDTH  (48),
+    .A_WIDTH(33),
+    .B_WIDTH(40),
+    .DIGITS (2)
+  ) u_slope (
+    .core_clk   (core_clk),
+    .enable     (denominator_run || slope_run || angle_take),
+    .first      (denominator_first || slope_first),
+    .shift      (!angle_take),
+    .long_a     (slope_long_a),
+    .long_b     (slope_long_b),
+    .bits_a     (slope_bits_a),
+    .bits_b     (slope_bits_b),
+    .total_sum  (slope_sum),
+    .total_carry(slope_carry)
+  );
+
+  tsc_fit_accumulator #(
+    .WIDTH  (56),
+    .A_WIDTH(33),
+    .B_WIDTH(40),
+    .DIGITS (3)
+  ) u_intercept (
+    .core_clk   (core_clk),
+    .enable     (intercept_run || angle_take),
+    .first      (intercept_first),
+    .shift      (!angle_take),
+    .long_a     (intercept_long_a),
+    .long_b     (intercept_long_b),
+    .bits_a     (intercept_bits_a),
+    .bits_b     (intercept_bits_b),
+    .total_sum  (intercept_sum),
+    .total_carry(intercept_carry)
+  );
+
+  // denominator D0 = S0 T2 - T1 T1, below 2^29
   always_ff @(posedge core_clk) begin
-    if (slope_product_take) begin
-      slope_sum <= (slope_product_first ? 48'd0 : slope_sum) + (slope_term ^ {48{slope_product_subtract}})
-                   + 48'(slope_product_subtract);
+    if (fit_step == 6'd12) begin
+      divisor <= slope_sum[28:0] + slope_carry[28:0];
     end
-    if (intercept_product_take) begin
-      intercept_sum <= (intercept_product_first ? 56'd0 : intercept_sum) + intercept_term;
-    end
-  end
-
-  // denominator D0 = S0 T2 - T1 T1 with the last pilot's count added
-  always_ff @(posedge core_clk) begin
-    if (fit_step == 5'd5) begin
-      divisor <= slope_sum[28:0] + (last_valid ? 29'(distance_square_sum) : 29'd0);
-    end
-    if (fit_step == 5'd6) begin
-      divisor_double <= {divisor, 1'b0};
-      divisor_triple <= 31'(divisor) + 31'({divisor, 1'b0});
+    if (fit_step == 6'd13) begin
+      divisor_triple <= 31'(divisor) + {1'b0, divisor, 1'b0};
     end
   end
 
-  // magnitudes for the dividers, read at step 14
-  assign slope_negative = slope_sum[47];
-  assign slope_magnitude = slope_negative ? 48'd0 - slope_sum : slope_sum;
-  assign intercept_negative = intercept_sum[55];
-  assign intercept_magnitude = intercept_negative ? 56'd0 - intercept_sum : intercept_sum;
+  assign divisor_double = {divisor, 1'b0};
+
+  // numerators modulo their widths, with their magnitudes from N and N - 1 summed side by side,
+  // since -N is ~(N - 1); the dividers load them at step 20
+  logic [47:0] slope_numerator;
+  logic [47:0] slope_less_sum;
+  logic [47:0] slope_less_carry;
+  logic [47:0] slope_less;
+  logic [55:0] intercept_numerator;
+  logic [55:0] intercept_less_sum;
+  logic [55:0] intercept_less_carry;
+  logic [55:0] intercept_less;
+
+  tsc_carry_save #(.WIDTH(48)) u_slope_less (
+    .a    (slope_sum),
+    .b    (slope_carry),
+    .c    ('1),
+    .sum  (slope_less_sum),
+    .carry(slope_less_carry)
+  );
+
+  tsc_carry_save #(.WIDTH(56)) u_intercept_less (
+    .a    (intercept_sum),
+    .b    (intercept_carry),
+    .c    ('1),
+    .sum  (intercept_less_sum),
+    .carry(intercept_less_carry)
+  );
+
+  assign slope_numerator = slope_sum + slope_carry;
+  assign slope_less = slope_less_sum + slope_less_carry;
+  assign intercept_numerator = intercept_sum + intercept_carry;
+  assign intercept_less = intercept_less_sum + intercept_less_carry;
+
+  assign slope_negative = slope_numerator[47];
+  assign slope_magnitude = slope_negative ? ~slope_less : slope_numerator;
+  assign intercept_negative = intercept_numerator[55];
+  assign intercept_magnitude = intercept_negative ? ~intercept_less : intercept_numerator;
 
 endmodule

@@ -24,7 +24,7 @@ module tsc_pilot_tracker (
   // symbol control
   logic       active;
   logic       fit_pending;
-  logic [4:0] fit_step;
+  logic [5:0] fit_step;
   logic       flush;
   logic       word_take;
 
@@ -42,15 +42,17 @@ module tsc_pilot_tracker (
   end
 
   // the fit is timed from the last pilot, word 2044; fit_step counts the cycles after it
+  localparam logic [5:0] LAST_STEP = 6'd36;
+
   always_ff @(posedge core_clk) begin
     if (core_rst || flush) begin
-      fit_step <= 5'd0;
+      fit_step <= 6'd0;
     end else if (word_take && word_index == 11'd2044) begin
-      fit_step <= 5'd1;
-    end else if (fit_step == 5'd29) begin
-      fit_step <= 5'd0;
-    end else if (fit_step != 5'd0) begin
-      fit_step <= fit_step + 5'd1;
+      fit_step <= 6'd1;
+    end else if (fit_step == LAST_STEP) begin
+      fit_step <= 6'd0;
+    end else if (fit_step != 6'd0) begin
+      fit_step <= fit_step + 6'd1;
     end
   end
 
@@ -59,10 +61,10 @@ module tsc_pilot_tracker (
       fit_pending <= 1'b0;
       fit_done <= 1'b0;
     end else begin
-      fit_done <= fit_step == 5'd29;
+      fit_done <= fit_step == LAST_STEP;
       if (word_take && word_index == 11'd2047) begin
         fit_pending <= 1'b1;
-      end else if (fit_step == 5'd29) begin
+      end else if (fit_step == LAST_STEP) begin
         fit_pending <= 1'b0;
       end
     end
@@ -150,19 +152,22 @@ module tsc_pilot_tracker (
   logic [7:0]  reference_address;
   logic [31:0] reference_read;
   logic        reference_pending;
+  logic        reference_loaded;
   logic [31:0] reference;
   logic        pilot_valid;
+  logic        pilot_odd;
   logic [31:0] pilot;
-  logic [7:0]  pilot_distance;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       reference_enable <= 1'b0;
       reference_pending <= 1'b0;
+      reference_loaded <= 1'b0;
       pilot_valid <= 1'b0;
     end else begin
       reference_enable <= word_take && word_index[1:0] == 2'd0;
       reference_pending <= reference_enable && !reference_write;
+      reference_loaded <= reference_pending;
       pilot_valid <= word_take && word_index[2:0] == 3'd4;
     end
   end
@@ -174,7 +179,7 @@ module tsc_pilot_tracker (
     end
     if (word_take && word_index[2:0] == 3'd4) begin
       pilot <= word_low;
-      pilot_distance <= ~word_index[10:3];
+      pilot_odd <= word_index[3];
     end
     if (reference_pending) begin
       reference <= reference_read;
@@ -190,205 +195,289 @@ module tsc_pilot_tracker (
     .rdata(reference_read)
   );
 
-  // conjugate product, split on the reference bytes
-  logic signed [15:0] pilot_real;
-  logic signed [15:0] pilot_imag;
-  logic signed [8:0]  reference_real_low;
-  logic signed [7:0]  reference_real_high;
-  logic signed [8:0]  reference_imag_low;
-  logic signed [7:0]  reference_imag_high;
+  // reference multiples r, 3r, 5r and 7r, formed before the pilot arrives
+  logic signed [18:0] reference_real;
+  logic signed [18:0] reference_imag;
+  logic [75:0]        multiples_real;
+  logic [75:0]        multiples_imag;
 
-  assign pilot_real = pilot[15:0];
-  assign pilot_imag = pilot[31:16];
-  assign reference_real_low = {1'b0, reference[7:0]};
-  assign reference_real_high = reference[15:8];
-  assign reference_imag_low = {1'b0, reference[23:16]};
-  assign reference_imag_high = reference[31:24];
-
-  logic               product_valid;
-  logic [7:0]         product_distance;
-  logic [15:0]        product_distance_square;
-  logic signed [23:0] real_real_low;
-  logic signed [23:0] real_real_high;
-  logic signed [23:0] imag_imag_low;
-  logic signed [23:0] imag_imag_high;
-  logic signed [23:0] imag_real_low;
-  logic signed [23:0] imag_real_high;
-  logic signed [23:0] real_imag_low;
-  logic signed [23:0] real_imag_high;
+  assign reference_real = 19'($signed(reference[15:0]));
+  assign reference_imag = 19'($signed(reference[31:16]));
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || flush) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= pilot_valid;
+    if (reference_loaded) begin
+      multiples_real <= {(reference_real <<< 3) - reference_real, (reference_real <<< 2) + reference_real,
+                         (reference_real <<< 1) + reference_real, reference_real};
+      multiples_imag <= {(reference_imag <<< 3) - reference_imag, (reference_imag <<< 2) + reference_imag,
+                         (reference_imag <<< 1) + reference_imag, reference_imag};
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (pilot_valid) begin
-      product_distance <= pilot_distance;
-      product_distance_square <= pilot_distance * pilot_distance;
-      real_real_low <= pilot_real * reference_real_low;
-      real_real_high <= pilot_real * reference_real_high;
-      imag_imag_low <= pilot_imag * reference_imag_low;
-      imag_imag_high <= pilot_imag * reference_imag_high;
-      imag_real_low <= pilot_imag * reference_real_low;
-      imag_real_high <= pilot_imag * reference_real_high;
-      real_imag_low <= pilot_real * reference_imag_low;
-      real_imag_high <= pilot_real * reference_imag_high;
-    end
-  end
+  // conjugate product cI = pI rI + pQ rQ, cQ = pQ rI - pI rQ: the high and then the low pilot bytes into
+  // carry-save totals, then the sums
+  logic        product_second;
+  logic        product_valid;
+  logic        product_odd;
+  logic [8:0]  real_bits;
+  logic [8:0]  imag_bits;
+  logic [32:0] real_sum;
+  logic [32:0] real_carry;
+  logic [32:0] imag_sum;
+  logic [32:0] imag_carry;
+
+  assign real_bits = product_second ? {pilot[7:0], 1'b0} : {pilot[15:8], pilot[7]};
+  assign imag_bits = product_second ? {pilot[23:16], 1'b0} : {pilot[31:24], pilot[23]};
+
+  tsc_pilot_product u_real_product (
+    .core_clk     (core_clk),
+    .enable       (pilot_valid || product_second),
+    .first        (pilot_valid),
+    .bits_a       (real_bits),
+    .multiples_a  (multiples_real),
+    .subtract_a   (1'b0),
+    .bits_b       (imag_bits),
+    .multiples_b  (multiples_imag),
+    .subtract_b   (1'b0),
+    .product_sum  (real_sum),
+    .product_carry(real_carry)
+  );
+
+  tsc_pilot_product u_imag_product (
+    .core_clk     (core_clk),
+    .enable       (pilot_valid || product_second),
+    .first        (pilot_valid),
+    .bits_a       (imag_bits),
+    .multiples_a  (multiples_real),
+    .subtract_a   (1'b0),
+    .bits_b       (real_bits),
+    .multiples_b  (multiples_imag),
+    .subtract_b   (1'b1),
+    .product_sum  (imag_sum),
+    .product_carry(imag_carry)
+  );
 
   logic               conjugate_valid;
-  logic [7:0]         conjugate_distance;
-  logic [15:0]        conjugate_distance_square;
+  logic               conjugate_odd;
   logic signed [32:0] conjugate_real;
   logic signed [32:0] conjugate_imag;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || flush) begin
+      product_second <= 1'b0;
+      product_valid <= 1'b0;
       conjugate_valid <= 1'b0;
     end else begin
+      product_second <= pilot_valid;
+      product_valid <= product_second;
       conjugate_valid <= product_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
+    if (pilot_valid) begin
+      product_odd <= pilot_odd;
+    end
     if (product_valid) begin
-      conjugate_distance <= product_distance;
-      conjugate_distance_square <= product_distance_square;
-      conjugate_real <= 33'(real_real_low) + 33'(imag_imag_low) + (33'(real_real_high) <<< 8)
-                        + (33'(imag_imag_high) <<< 8);
-      conjugate_imag <= 33'(imag_real_low) - 33'(real_imag_low) + (33'(imag_real_high) <<< 8)
-                        - (33'(real_imag_high) <<< 8);
+      conjugate_odd <= product_odd;
+      conjugate_real <= real_sum + real_carry;
+      conjugate_imag <= imag_sum + imag_carry;
     end
   end
 
-  // magnitude test: (|cI| + |cQ|) >> 16 >= threshold, as one signed sum
-  logic              real_negative;
-  logic              imag_negative;
-  logic signed [35:0] threshold_margin;
-  logic              pilot_ok;
+  // magnitude test ((|cI| + |cQ|) >> 16) >= threshold, over two cycles
+  logic        real_negative;
+  logic        imag_negative;
+  logic [33:0] magnitude_sum_next;
+  logic [33:0] magnitude_carry_next;
+  logic        magnitude_valid;
+  logic        magnitude_odd;
+  logic [33:0] magnitude;
+  logic        ok_valid;
+  logic        ok_now;
+  logic        even_ok;
+  logic        odd_ok;
 
   assign real_negative = conjugate_real[32];
   assign imag_negative = conjugate_imag[32];
-  assign threshold_margin = $signed({3'b0, conjugate_real ^ {33{real_negative}}})
-                            + $signed({3'b0, conjugate_imag ^ {33{imag_negative}}})
-                            + $signed({35'd0, real_negative}) + $signed({35'd0, imag_negative})
-                            - $signed({2'b0, pilot_threshold, 16'd0});
-  assign pilot_ok = !threshold_margin[35];
 
-  // phase extraction
-  logic        angle_valid;
-  logic [15:0] angle;
-  logic [15:0] angle_offset;
-  logic        cordic_fresh;
-  logic        cordic_ok;
-  logic [7:0]  cordic_distance;
-  logic [15:0] cordic_distance_square;
-
-  tsc_cordic u_cordic (
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .clear       (flush),
-    .start       (conjugate_valid),
-    .x_in        ({conjugate_real[32], conjugate_real[32:9]}),
-    .y_in        ({conjugate_imag[32], conjugate_imag[32:9]}),
-    .angle_offset(angle_offset),
-    .angle_valid (angle_valid),
-    .angle       (angle)
+  tsc_carry_save #(.WIDTH(34)) u_magnitude (
+    .a    ({1'b0, conjugate_real ^ {33{real_negative}}}),
+    .b    ({1'b0, conjugate_imag ^ {33{imag_negative}}}),
+    .c    ({32'd0, real_negative && imag_negative, real_negative ^ imag_negative}),
+    .sum  (magnitude_sum_next),
+    .carry(magnitude_carry_next)
   );
 
   always_ff @(posedge core_clk) begin
     if (core_rst || flush) begin
-      cordic_fresh <= 1'b0;
+      magnitude_valid <= 1'b0;
+      ok_valid <= 1'b0;
     end else begin
-      cordic_fresh <= conjugate_valid;
+      magnitude_valid <= conjugate_valid;
+      ok_valid <= magnitude_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (conjugate_valid) begin
-      cordic_ok <= pilot_ok;
-      cordic_distance <= conjugate_distance;
-      cordic_distance_square <= conjugate_distance_square;
+      magnitude_odd <= conjugate_odd;
+      magnitude <= magnitude_sum_next + magnitude_carry_next;
+    end
+    if (magnitude_valid) begin
+      ok_now <= magnitude >= {pilot_threshold, 16'd0};
+      if (magnitude_odd) begin
+        odd_ok <= magnitude >= {pilot_threshold, 16'd0};
+      end else begin
+        even_ok <= magnitude >= {pilot_threshold, 16'd0};
+      end
     end
   end
 
-  // sums over the valid pilots, with distances n = 255 - i counted from the last pilot
-  logic [8:0]         pilot_count;
-  logic [15:0]        distance_sum;
-  logic [22:0]        distance_square_sum;
-  logic signed [23:0] unwrapped;
-  logic signed [31:0] phase_sum;
-  logic signed [39:0] phase_moment;
-  logic [15:0]        window_offset;
-  logic               sum_stage;
-  logic               sum_stage_ok;
-  logic               moment_stage;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst || flush) begin
-      sum_stage <= 1'b0;
-      moment_stage <= 1'b0;
-    end else begin
-      sum_stage <= angle_valid && cordic_distance != 8'd0;
-      moment_stage <= sum_stage;
-    end
-  end
+  // count sums over the valid pilots, with distances n = 255 - i counted from the last pilot
+  logic [8:0]  pilot_count;
+  logic [15:0] distance_sum;
+  logic [22:0] distance_square_sum;
+  logic [7:0]  distance;
+  logic [15:0] distance_square;
 
   always_ff @(posedge core_clk) begin
     if (sym_start) begin
       pilot_count <= '0;
       distance_sum <= '0;
       distance_square_sum <= '0;
+      distance <= 8'd255;
+      distance_square <= 16'd65025;
+    end else if (ok_valid) begin
+      if (ok_now) begin
+        pilot_count <= pilot_count + 9'd1;
+        distance_sum <= distance_sum + 16'(distance);
+        distance_square_sum <= distance_square_sum + 23'(distance_square);
+      end
+      distance <= distance - 8'd1;
+      distance_square <= distance_square - {7'd0, distance, 1'b0} + 16'd1;
+    end
+  end
+
+  // phase extraction, even and odd pilots in two units
+  logic        even_request;
+  logic        even_done;
+  logic        even_up;
+  logic [15:0] even_high;
+  logic [15:0] even_low;
+  logic        odd_request;
+  logic        odd_done;
+  logic        odd_up;
+  logic [15:0] odd_high;
+  logic [15:0] odd_low;
+  logic [15:0] angle_offset;
+
+  tsc_cordic u_cordic_even (
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .clear       (flush),
+    .start       (conjugate_valid && !conjugate_odd),
+    .x_in        ({conjugate_real[32], conjugate_real[32:9]}),
+    .y_in        ({conjugate_imag[32], conjugate_imag[32:9]}),
+    .angle_offset(angle_offset),
+    .request     (even_request),
+    .done        (even_done),
+    .angle_up    (even_up),
+    .angle_high  (even_high),
+    .angle_low   (even_low)
+  );
+
+  tsc_cordic u_cordic_odd (
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .clear       (flush),
+    .start       (conjugate_valid && conjugate_odd),
+    .x_in        ({conjugate_real[32], conjugate_real[32:9]}),
+    .y_in        ({conjugate_imag[32], conjugate_imag[32:9]}),
+    .angle_offset(angle_offset),
+    .request     (odd_request),
+    .done        (odd_done),
+    .angle_up    (odd_up),
+    .angle_high  (odd_high),
+    .angle_low   (odd_low)
+  );
+
+  // the angle offset removes the window step ramp (16 d m) and the previous unwrapped phase
+  logic [15:0]        window_offset;
+  logic signed [23:0] unwrapped;
+
+  always_ff @(posedge core_clk) begin
+    if (setup_second) begin
+      window_offset <= {window_step[8:0], 7'd0} - {window_step[0], 15'd0};
+    end else if (even_request || odd_request) begin
+      window_offset <= window_offset + {window_step[7:0], 8'd0};
+    end
+    if (even_request || odd_request) begin
+      angle_offset <= window_offset + unwrapped[15:0];
+    end
+  end
+
+  // unwrap and phase sums
+  logic               angle_valid;
+  logic               angle_ok;
+  logic [15:0]        difference;
+  logic               sum_stage;
+  logic               moment_wait;
+  logic               moment_stage;
+  logic signed [31:0] phase_sum;
+  logic signed [39:0] phase_moment;
+
+  assign angle_valid = even_done || odd_done;
+  assign angle_ok = odd_done ? odd_ok : even_ok;
+
+  always_comb begin
+    if (odd_done) begin
+      difference = odd_up ? odd_high : odd_low;
+    end else begin
+      difference = even_up ? even_high : even_low;
+    end
+  end
+
+  // every pilot adds the running sum to the moment, valid or not, so that it becomes sum n u
+  always_ff @(posedge core_clk) begin
+    if (core_rst || flush) begin
+      sum_stage <= 1'b0;
+      moment_wait <= 1'b0;
+      moment_stage <= 1'b0;
+    end else begin
+      sum_stage <= angle_valid && angle_ok;
+      moment_wait <= angle_valid;
+      moment_stage <= moment_wait;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (sym_start) begin
       unwrapped <= '0;
       phase_sum <= '0;
       phase_moment <= '0;
     end else begin
-      if (cordic_fresh && cordic_ok) begin
-        pilot_count <= pilot_count + 9'd1;
-        distance_sum <= distance_sum + 16'(cordic_distance);
-        distance_square_sum <= distance_square_sum + 23'(cordic_distance_square);
+      if (angle_valid && angle_ok) begin
+        unwrapped <= unwrapped + 24'($signed(difference));
       end
-      if (angle_valid && cordic_ok && cordic_distance != 8'd0) begin
-        unwrapped <= unwrapped + 24'($signed(angle));
-      end
-      if (sum_stage && sum_stage_ok) begin
+      if (sum_stage) begin
         phase_sum <= phase_sum + 32'(unwrapped);
       end
       if (moment_stage) begin
         phase_moment <= phase_moment + 40'(phase_sum);
       end
     end
-    sum_stage_ok <= cordic_ok;
   end
 
-  // the angle offset removes the window step ramp (16 d m) and the previous unwrapped phase
-  always_ff @(posedge core_clk) begin
-    if (setup_second) begin
-      window_offset <= {window_step[8:0], 7'd0} - {window_step[0], 15'd0};
-    end else if (cordic_fresh) begin
-      window_offset <= window_offset + {window_step[7:0], 8'd0};
-    end
-    if (cordic_fresh) begin
-      angle_offset <= window_offset + unwrapped[15:0];
-    end
-  end
-
-  // fit operands once the last pilot is counted
+  // fit operands: the last pilot's own unwrapped phase u + w enters as u here and as w at steps 18 and 19
   logic               fit_made;
   logic signed [32:0] fit_phase_sum;
-  logic signed [17:0] moment_weight;
-  logic signed [24:0] intercept_weight;
 
   always_ff @(posedge core_clk) begin
-    if (fit_step == 5'd5) begin
+    if (fit_step == 6'd7) begin
       fit_made <= fit_allowed && pilot_count >= 9'd2;
-      fit_phase_sum <= 33'(phase_sum) + (cordic_ok ? 33'(unwrapped) : 33'd0);
-      moment_weight <= {9'd0, pilot_count} * 18'd255 - {1'b0, distance_sum, 1'b0};
-      intercept_weight <= {1'b0, distance_square_sum, 1'b0} - {9'd0, distance_sum} * 25'd255;
+    end
+    if (fit_step == 6'd12) begin
+      fit_phase_sum <= 33'(phase_sum) + (odd_ok ? 33'(unwrapped) : 33'd0);
     end
   end
 
@@ -406,12 +495,10 @@ module tsc_pilot_tracker (
     .pilot_count        (pilot_count),
     .distance_sum       (distance_sum),
     .distance_square_sum(distance_square_sum),
-    .intercept_weight   (intercept_weight),
-    .moment_weight      (moment_weight),
     .phase_sum          (fit_phase_sum),
     .phase_moment       (phase_moment),
-    .last_valid         (cordic_ok),
-    .last_angle         (angle),
+    .last_valid         (odd_ok),
+    .last_angle         (odd_up ? odd_high : odd_low),
     .divisor            (divisor),
     .divisor_double     (divisor_double),
     .divisor_triple     (divisor_triple),
@@ -424,14 +511,15 @@ module tsc_pilot_tracker (
   // slope b = trunc(Nb0 2^8 / D0), intercept a = trunc(Na0 2^7 / D0)
   logic        slope_sign;
   logic        intercept_sign;
+  logic        slope_overflow;
   logic [27:0] slope_quotient;
-  logic [27:0] slope_quotient_negated;
+  logic [27:0] slope_quotient_less;
   logic        intercept_overflow;
   logic [27:0] intercept_quotient;
-  logic [27:0] intercept_quotient_negated;
+  logic [27:0] intercept_quotient_less;
 
   always_ff @(posedge core_clk) begin
-    if (fit_step == 5'd14) begin
+    if (fit_step == 6'd20) begin
       slope_sign <= slope_negative;
       intercept_sign <= intercept_negative;
     end
@@ -441,37 +529,35 @@ module tsc_pilot_tracker (
     .MAGNITUDE_WIDTH(48),
     .SCALE          (8)
   ) u_slope_divider (
-    .core_clk        (core_clk),
-    .core_rst        (core_rst),
-    .load            (fit_step == 5'd14),
-    .magnitude       (slope_magnitude),
-    .divisor         (divisor),
-    .divisor_double  (divisor_double),
-    .divisor_triple  (divisor_triple),
-    .overflow        (),
-    .quotient        (slope_quotient),
-    .quotient_negated(slope_quotient_negated)
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .load          (fit_step == 6'd20),
+    .magnitude     (slope_magnitude),
+    .divisor       (divisor),
+    .divisor_double(divisor_double),
+    .divisor_triple(divisor_triple),
+    .overflow      (slope_overflow),
+    .quotient      (slope_quotient),
+    .quotient_less (slope_quotient_less)
   );
 
   tsc_divider #(
     .MAGNITUDE_WIDTH(56),
     .SCALE          (7)
   ) u_intercept_divider (
-    .core_clk        (core_clk),
-    .core_rst        (core_rst),
-    .load            (fit_step == 5'd14),
-    .magnitude       (intercept_magnitude),
-    .divisor         (divisor),
-    .divisor_double  (divisor_double),
-    .divisor_triple  (divisor_triple),
-    .overflow        (intercept_overflow),
-    .quotient        (intercept_quotient),
-    .quotient_negated(intercept_quotient_negated)
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .load          (fit_step == 6'd20),
+    .magnitude     (intercept_magnitude),
+    .divisor       (divisor),
+    .divisor_double(divisor_double),
+    .divisor_triple(divisor_triple),
+    .overflow      (intercept_overflow),
+    .quotient      (intercept_quotient),
+    .quotient_less (intercept_quotient_less)
   );
 
-  // ramp and phase bases, formed while the divides run
-  logic [27:0] ramp_base;
-  logic [27:0] phase_base;
+  // ramp and phase are brought up to this symbol in place while the divides run
   logic [27:0] start_base;
   logic [27:0] step_base;
   logic [27:0] slope_hold;
@@ -479,88 +565,160 @@ module tsc_pilot_tracker (
   logic [16:0] rate_hold;
   logic [16:0] shift_hold;
 
+  assign slope_hold = restart ? 28'd0 : slope_last;
+  assign intercept_hold = restart ? 28'd0 : intercept_last;
+  assign rate_hold = restart ? 17'd0 : rate_last;
+
   always_ff @(posedge core_clk) begin
-    if (fit_step == 5'd14) begin
-      ramp_base <= restart ? 28'd0 : ramp + catch_ramp + {window_step, 16'd0};
-      phase_base <= restart ? 28'd0 : phase + catch_phase;
-      slope_hold <= restart ? 28'd0 : slope_last;
-      intercept_hold <= restart ? 28'd0 : intercept_last;
-      rate_hold <= restart ? 17'd0 : rate_last;
-    end
-    if (fit_step == 5'd15) begin
-      start_base <= {ramp_base[16:0], 11'd0} - phase_base;
-      step_base <= 28'd0 - ramp_base;
+    if (fit_step == 6'd15) begin
       shift_hold <= 17'd256 - rate_hold;
     end
-  end
-
-  // saturation, rate and start values
-  localparam logic [27:0] INTERCEPT_LIMIT = 28'h7FF_FFFF;
-  localparam logic [27:0] INTERCEPT_LIMIT_NEGATED = 28'h800_0001;
-
-  logic               intercept_saturated;
-  logic [27:0]        slope_new;
-  logic [27:0]        intercept_new;
-  logic [27:0]        slope_next;
-  logic [27:0]        intercept_next;
-  logic signed [16:0] slope_short;
-  logic signed [31:0] rate_product;
-  logic signed [31:0] shift_product;
-  logic               rate_high;
-  logic               rate_low;
-  logic [16:0]        rate_new;
-  logic [16:0]        shift_new;
-  logic [16:0]        rate_next;
-  logic [16:0]        shift_next;
-
-  assign intercept_saturated = intercept_overflow || intercept_quotient[27];
-
-  // consecutive valid pilots differ by at most half a turn over 16 subcarriers, so |b| <= 2^23 and the
-  // slope never reaches its saturation limit; only the intercept is tested for overflow
-  assign slope_new = slope_sign ? slope_quotient_negated : slope_quotient;
-
-  always_comb begin
-    if (intercept_saturated) begin
-      intercept_new = intercept_sign ? INTERCEPT_LIMIT_NEGATED : INTERCEPT_LIMIT;
-    end else begin
-      intercept_new = intercept_sign ? intercept_quotient_negated : intercept_quotient;
+    if (fit_step == 6'd16) begin
+      start_base <= {ramp[16:0], 11'd0} - phase;
+      step_base <= 28'd0 - ramp;
     end
   end
 
-  assign slope_next = fit_made ? slope_new : slope_hold;
-  assign intercept_next = fit_made ? intercept_new : intercept_hold;
+  // step 35: quotients with saturation, ramp, phase and start values
+  localparam logic [27:0] LIMIT = 28'h7FF_FFFF;
+  localparam logic [27:0] LIMIT_NEGATED = 28'h800_0001;
 
-  // E = floor(b 15420 / 2^14) with 15420 = 2^14 - 2^10 + 2^6 - 2^2; outside |b| <= 34817 E is clamped,
-  // so 17 bits of b are enough, and 2^8 - E = floor((2^22 + 2^14 - 1 - b 15420) / 2^14) is formed beside it
-  assign slope_short = slope_sign ? slope_quotient_negated[16:0] : slope_quotient[16:0];
-  assign rate_product = (32'(slope_short) <<< 14) - (32'(slope_short) <<< 10) + (32'(slope_short) <<< 6)
-                        - (32'(slope_short) <<< 2);
-  assign shift_product = 32'sd4210687 - (32'(slope_short) <<< 14) + (32'(slope_short) <<< 10)
-                         - (32'(slope_short) <<< 6) + (32'(slope_short) <<< 2);
-  assign rate_high = !slope_sign && slope_quotient >= 28'd34818;
-  assign rate_low = slope_sign && slope_quotient >= 28'd34817;
+  logic        slope_saturated;
+  logic        intercept_saturated;
+  logic [27:0] slope_value;
+  logic [27:0] intercept_value;
+  logic [27:0] slope_next;
+  logic [27:0] intercept_next;
+
+  assign slope_saturated = slope_overflow || slope_quotient[27];
+  assign intercept_saturated = intercept_overflow || intercept_quotient[27];
+
+  always_comb begin
+    if (slope_saturated) begin
+      slope_value = slope_sign ? LIMIT_NEGATED : LIMIT;
+    end else begin
+      slope_value = slope_sign ? ~slope_quotient_less : slope_quotient;
+    end
+    if (intercept_saturated) begin
+      intercept_value = intercept_sign ? LIMIT_NEGATED : LIMIT;
+    end else begin
+      intercept_value = intercept_sign ? ~intercept_quotient_less : intercept_quotient;
+    end
+  end
+
+  assign slope_next = fit_made ? slope_value : slope_hold;
+  assign intercept_next = fit_made ? intercept_value : intercept_hold;
+
+  logic [27:0] start_sum;
+  logic [27:0] start_carry;
+
+  tsc_carry_save #(.WIDTH(28)) u_start (
+    .a    (start_base),
+    .b    ({slope_next[16:0], 11'd0}),
+    .c    (~{intercept_next[23:0], 4'd0}),
+    .sum  (start_sum),
+    .carry(start_carry)
+  );
+
+  logic        rate_high;
+  logic        rate_low;
+
+  always_ff @(posedge core_clk) begin
+    if (fit_step == 6'd35) begin
+      phase_start <= start_sum + (start_carry | 28'd1);
+      phase_step <= step_base - slope_next;
+      rate_high <= !slope_sign && (slope_saturated || slope_quotient >= 28'd34818);
+      rate_low <= slope_sign && (slope_saturated || slope_quotient >= 28'd34817);
+    end
+  end
+
+  // step 36: E = floor(b 15420 / 2^14) with 15420 = 2^14 - 2^10 + 2^6 - 2^2 from the new slope_last;
+  // outside |b| <= 34817 E is clamped, so 17 bits of b are enough, and 2^8 - E =
+  // floor((2^22 + 2^14 - 1 - b 15420) / 2^14) is formed beside it
+  logic [31:0] slope_wide;
+  logic [31:0] rate_first_sum;
+  logic [31:0] rate_first_carry;
+  logic [31:0] rate_sum_next;
+  logic [31:0] rate_carry_next;
+  logic [31:0] shift_first_sum;
+  logic [31:0] shift_first_carry;
+  logic [31:0] shift_second_sum;
+  logic [31:0] shift_second_carry;
+  logic [31:0] shift_sum_next;
+  logic [31:0] shift_carry_next;
+
+  assign slope_wide = 32'($signed(slope_last[16:0]));
+
+  // each negated row's +1 goes into a free carry bit
+  tsc_carry_save #(.WIDTH(32)) u_rate_first (
+    .a    (slope_wide << 14),
+    .b    (~(slope_wide << 10)),
+    .c    (slope_wide << 6),
+    .sum  (rate_first_sum),
+    .carry(rate_first_carry)
+  );
+
+  tsc_carry_save #(.WIDTH(32)) u_rate_second (
+    .a    (rate_first_sum),
+    .b    (rate_first_carry | 32'd1),
+    .c    (~(slope_wide << 2)),
+    .sum  (rate_sum_next),
+    .carry(rate_carry_next)
+  );
+
+  tsc_carry_save #(.WIDTH(32)) u_shift_first (
+    .a    (~(slope_wide << 14)),
+    .b    (slope_wide << 10),
+    .c    (~(slope_wide << 6)),
+    .sum  (shift_first_sum),
+    .carry(shift_first_carry)
+  );
+
+  tsc_carry_save #(.WIDTH(32)) u_shift_second (
+    .a    (shift_first_sum),
+    .b    (shift_first_carry | 32'd1),
+    .c    (slope_wide << 2),
+    .sum  (shift_second_sum),
+    .carry(shift_second_carry)
+  );
+
+  tsc_carry_save #(.WIDTH(32)) u_shift_third (
+    .a    (shift_second_sum),
+    .b    (shift_second_carry | 32'd1),
+    .c    (32'h0040_3FFF),
+    .sum  (shift_sum_next),
+    .carry(shift_carry_next)
+  );
+
+  logic [31:0] rate_total;
+  logic [31:0] shift_total;
+  logic [16:0] rate_value;
+  logic [16:0] shift_value;
+  logic [16:0] rate_next;
+  logic [16:0] shift_next;
+
+  assign rate_total = rate_sum_next + (rate_carry_next | 32'd1);
+  assign shift_total = shift_sum_next + shift_carry_next;
 
   always_comb begin
     if (rate_high) begin
-      rate_new = 17'h08000;
-      shift_new = 17'h18100;
+      rate_value = 17'h08000;
+      shift_value = 17'h18100;
     end else if (rate_low) begin
-      rate_new = 17'h18000;
-      shift_new = 17'h08100;
+      rate_value = 17'h18000;
+      shift_value = 17'h08100;
     end else begin
-      rate_new = rate_product[30:14];
-      shift_new = shift_product[30:14];
+      rate_value = 17'(rate_total >> 14);
+      shift_value = 17'(shift_total >> 14);
     end
   end
 
-  assign rate_next = fit_made ? rate_new : rate_hold;
-  assign shift_next = fit_made ? shift_new : shift_hold;
+  assign rate_next = fit_made ? rate_value : rate_hold;
+  assign shift_next = fit_made ? shift_value : shift_hold;
 
   always_ff @(posedge core_clk) begin
-    if (fit_step == 5'd29) begin
+    if (fit_step == LAST_STEP) begin
       fit_skipped <= !fit_made;
-      phase_start <= start_base + {slope_next[16:0], 11'd0} - {intercept_next[23:0], 4'd0};
-      phase_step <= step_base - slope_next;
       shift_start <= {shift_next, 11'd0};
       shift_step <= 28'($signed(rate_next));
     end
@@ -579,11 +737,20 @@ module tsc_pilot_tracker (
       started <= 1'b0;
       reference_valid <= 1'b0;
     end else begin
-      if (fit_step == 5'd29) begin
-        ramp <= ramp_base + slope_next;
-        phase <= phase_base + {intercept_next[23:0], 4'd0};
+      if (fit_step == 6'd14) begin
+        ramp <= restart ? 28'd0 : ramp + catch_ramp;
+        phase <= restart ? 28'd0 : phase + catch_phase;
+      end
+      if (fit_step == 6'd15) begin
+        ramp <= ramp + {window_step, 16'd0};
+      end
+      if (fit_step == 6'd35) begin
+        ramp <= ramp + slope_next;
+        phase <= phase + {intercept_next[23:0], 4'd0};
         slope_last <= slope_next;
         intercept_last <= intercept_next;
+      end
+      if (fit_step == LAST_STEP) begin
         rate_last <= rate_next;
         count_last <= symbol_count;
         window_last <= symbol_window;
