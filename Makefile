@@ -20,3 +20,8 @@ test: bench
 
 clean:
 	rm -rf build/*
+
+# the continuous-integration sequence; each step prints PASS or FAIL and the summary line counts them
+.PHONY: ci
+ci:
+	@bash scripts/ci_steps.sh

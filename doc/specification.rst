@@ -293,7 +293,7 @@ Last pilot's terms into the numerators                      2
 Numerator magnitudes                                        1
 Both divides in parallel (overflow test and 14 steps)       14
 Ramp, phase, rate and start values                          2
-Read start, SRAM read, pair, row and bank-select registers   5
+Read start, SRAM read, pair, row and bank registers         5
 Kernel table read, corrector products and sum               4
 Rotator multiply                                            3
 Output queue and east register                              2
@@ -343,17 +343,28 @@ forwarded reset therefore always arrives before a cleared toggle could look like
 Crossings
 ---------
 
-=====================================================  ==========================================  ==========
-Crossing                                               Scheme                                      Bound
-=====================================================  ==========================================  ==========
-FIFO write pointer (rx to core), read pointer           5-bit Gray, two-stage synchronizer          0.6 ns, 0.1 ns
-(core to rx), 8 buses                                                                              spread
-FIFO words (lane storage to core read side)            qualified by the synchronized write pointer  0.889 ns
-Register request and response (hclk and core)          toggle handshake with held data, four        0.889 ns
-                                                       stages
-Lane error (rx to core)                                toggle synchronizer, two stages             0.889 ns
-Forwarded resets                                       two-stage synchronizer                      0.889 ns
-=====================================================  ==========================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Crossing
+     - Scheme
+     - Bound
+   * - FIFO write pointer (rx to core) and read pointer (core to rx), 8 buses
+     - 5-bit Gray, two-stage synchronizer
+     - 0.6 ns, with 0.1 ns spread between bits
+   * - FIFO words (lane storage to the core read side)
+     - qualified by the synchronized write pointer
+     - 0.889 ns
+   * - Register request and response (hclk and core)
+     - toggle handshake with held data, four-stage synchronizers
+     - 0.889 ns
+   * - Lane error (rx to core)
+     - toggle through a two-stage synchronizer
+     - 0.889 ns
+   * - Forwarded resets
+     - two-stage synchronizer
+     - 0.889 ns
 
 Floorplan and clocking
 ----------------------
