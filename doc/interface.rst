@@ -23,15 +23,18 @@ eq_valid           1      out     core_clk  eq_data holds a word
 eq_ready           1      in      core_clk  the equalizer takes the word; input delay 0.40 ns
 hclk               1      in                AHB-Lite clock, 250 MHz
 hresetn            1      in      hclk      AHB reset, active low; input delay 2.0 ns
-hsel, haddr[11:0]         in      hclk      AHB-Lite address phase; input delay 2.0 ns
-htrans[1:0], hwrite
-hsize[2:0], hready
+hsel               1      in      hclk      AHB-Lite address phase; input delay 2.0 ns
+haddr              12     in      hclk      address; input delay 2.0 ns
+htrans             2      in      hclk      transfer type; input delay 2.0 ns
+hwrite             1      in      hclk      write; input delay 2.0 ns
+hsize              3      in      hclk      transfer size; input delay 2.0 ns
+hready             1      in      hclk      the bus is ready; input delay 2.0 ns
 hwdata             32     in      hclk      write data; input delay 2.0 ns
 hrdata             32     out     hclk      read data; output delay 2.0 ns
 hreadyout, hresp   1      out     hclk      transfer done, ERROR response; output delay 2.0 ns
 scan_en            1      in      test_clk  scan shift enable, 0 in functional mode
-scan_in[23:0]      24     in      test_clk  scan chain inputs
-scan_out[23:0]     24     out     test_clk  scan chain outputs, low until the chains are stitched
+scan_in            24     in      test_clk  scan chain inputs
+scan_out           24     out     test_clk  scan chain outputs, low until the chains are stitched
 =================  =====  ======  ========  ============================================================
 
 Lanes

@@ -200,7 +200,7 @@ is valid. It is made when it is allowed and S0 >= 2; otherwise the symbol's fit 
 
 trunc rounds toward zero and sat27 limits to +/-(2^27 - 1). 15420 / 2^14 is 16/17, the ratio of the FFT length to the
 symbol length in samples (4,096 to 4,352), so E is the time-scale rate epsilon in units of 2^-28. The clamp holds
-|epsilon| to 2^-13, the supported range, in which every shift is within a quarter bin.
+the magnitude of epsilon to 2^-13, the supported range, in which every shift is within a quarter bin.
 
 Update. For each complete symbol with count c, window position p and the first-symbol mark f:
 
