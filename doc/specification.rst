@@ -272,7 +272,8 @@ step every cycle; the odd subcarrier adds one step to the even one.
 Output queue
 ------------
 
-The output queue holds 32 words ahead of the east port register. A word moves on the east port in each cycle in which
+The output queue holds 32 words, followed by a prefetch register and the east port register, so that eq_ready only
+enables those two registers and never selects among the 32 entries. A word moves on the east port in each cycle in which
 eq_valid and eq_ready are both high. eq_data and eq_valid are held while eq_valid is high and eq_ready low. With eq_ready
 held high a symbol leaves in 2,048 consecutive cycles.
 
@@ -294,10 +295,10 @@ Numerator magnitudes                                        1
 Both divides in parallel (overflow test and 14 steps)       14
 Ramp, phase, rate and start values                          2
 Read start, SRAM read, pair, row and bank registers         5
-Kernel table read, corrector products and sum               4
-Rotator multiply                                            3
-Output queue and east register                              2
-Total                                                       51
+Kernel table read, corrector products and sum               5
+Rotator multiply                                            4
+Output queue, prefetch and east register                    3
+Total                                                       54
 ==========================================================  ======
 
 The phase extractor has two CORDIC units that take alternate pilots, each one iteration a cycle, so together they accept one pilot every 8 cycles and only the divides run once per symbol. The first words of a Full bank are read ahead of the fit, so the read start costs no SRAM cycle after it. The testbench counts the core_clk edge that transfers the word, one more than the table. The measured figure is in

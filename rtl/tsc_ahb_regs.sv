@@ -213,7 +213,9 @@ module tsc_ahb_regs (
   );
 
   // After a core reset the handshake stays in reset until the bus side has been through the
-  // forwarded reset, so a bus toggle that is cleared late is never taken for a request.
+  // forwarded reset, so a bus toggle that is cleared late is never taken for a request. The
+  // core reset reaches the handshake only through this register, a cycle late, which keeps
+  // the core reset tree off the handshake logic.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       bus_wait <= 1'b1;
@@ -222,7 +224,7 @@ module tsc_ahb_regs (
     end
   end
 
-  assign handshake_reset_core = core_rst | bus_reset_core | bus_wait;
+  assign handshake_reset_core = bus_reset_core | bus_wait;
 
   always_ff @(posedge core_clk) begin
     core_ready <= ~handshake_reset_core;
@@ -261,9 +263,17 @@ module tsc_ahb_regs (
     end
   end
 
-  // access decode
-  logic kernel_access;
-  logic write_allowed;
+  // access decode, registered; the access takes effect and is answered one cycle later
+  logic        kernel_access;
+  logic        write_allowed;
+  logic        respond;
+  logic        refused;
+  logic [12:0] read_select;
+  logic        write_ctrl;
+  logic        write_threshold;
+  logic [3:0]  clear_counter;
+  logic        write_index;
+  logic [3:0]  write_kernel;
 
   assign kernel_access = access_address >= KERNEL_INDEX;
   assign write_allowed = pending & access_write & (~kernel_access | idle);
@@ -271,6 +281,30 @@ module tsc_ahb_regs (
   function automatic logic written(input logic [3:0] address);
     return write_allowed && access_address == address;
   endfunction
+
+  always_ff @(posedge core_clk) begin
+    if (handshake_reset_core) begin
+      respond <= 1'b0;
+    end else begin
+      respond <= pending;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    refused <= access_write & kernel_access & ~idle;
+    for (int address = 0; address < 13; address++) begin
+      read_select[address] <= ~access_write && access_address == 4'(address);
+    end
+    write_ctrl <= written(CTRL);
+    write_threshold <= written(PILOT_THRESHOLD);
+    for (int counter = 0; counter < 4; counter++) begin
+      clear_counter[counter] <= written(DROP_COUNT + 4'(counter));
+    end
+    write_index <= written(KERNEL_INDEX);
+    for (int word = 0; word < 4; word++) begin
+      write_kernel[word] <= written(KERNEL_DATA0 + 4'(word));
+    end
+  end
 
   // event inputs registered for timing
   logic       drop_event_q;
@@ -315,26 +349,26 @@ module tsc_ahb_regs (
       kernel_data[3] <= '0;
       kt_write <= 1'b0;
     end else begin
-      if (written(CTRL)) begin
+      if (write_ctrl) begin
         enable <= access_data[0];
       end
-      if (written(PILOT_THRESHOLD)) begin
+      if (write_threshold) begin
         pilot_threshold <= access_data[17:0];
       end
 
-      drop_count <= written(DROP_COUNT) ? 16'd0 : drop_count + 16'(drop_event_q);
-      abort_count <= written(ABORT_COUNT) ? 16'd0 : abort_count + 16'(abort_event_q);
-      skip_count <= written(SKIP_COUNT) ? 16'd0 : skip_count + 16'(skip_event_q);
-      lane_error_count <= written(LANE_ERROR_COUNT) ? 16'd0 : lane_error_count + 16'(lane_error_sum);
+      drop_count <= clear_counter[0] ? 16'd0 : drop_count + 16'(drop_event_q);
+      abort_count <= clear_counter[1] ? 16'd0 : abort_count + 16'(abort_event_q);
+      skip_count <= clear_counter[2] ? 16'd0 : skip_count + 16'(skip_event_q);
+      lane_error_count <= clear_counter[3] ? 16'd0 : lane_error_count + 16'(lane_error_sum);
 
-      kt_write <= written(KERNEL_DATA3);
+      kt_write <= write_kernel[3];
       if (kt_write) begin
         kernel_index <= kernel_index + 8'd1;
-      end else if (written(KERNEL_INDEX)) begin
+      end else if (write_index) begin
         kernel_index <= access_data[7:0];
       end
       for (int word = 0; word < 4; word++) begin
-        if (written(KERNEL_DATA0 + 4'(word))) begin
+        if (write_kernel[word]) begin
           kernel_data[word] <= access_data;
         end
       end
@@ -348,33 +382,35 @@ module tsc_ahb_regs (
   logic [31:0] read_value;
 
   always_comb begin
-    case (access_address)
-      CTRL: read_value = {31'd0, enable};
-      STATUS: read_value = {31'd0, idle};
-      PILOT_THRESHOLD: read_value = {14'd0, pilot_threshold};
-      RATE: read_value = {{15{rate[16]}}, rate};
-      DROP_COUNT: read_value = {16'd0, drop_count};
-      ABORT_COUNT: read_value = {16'd0, abort_count};
-      SKIP_COUNT: read_value = {16'd0, skip_count};
-      LANE_ERROR_COUNT: read_value = {16'd0, lane_error_count};
-      KERNEL_INDEX: read_value = {24'd0, kernel_index};
-      KERNEL_DATA0: read_value = kernel_data[0];
-      KERNEL_DATA1: read_value = kernel_data[1];
-      KERNEL_DATA2: read_value = kernel_data[2];
-      KERNEL_DATA3: read_value = kernel_data[3];
-      default: read_value = '0;
-    endcase
+    read_value = '0;
+    read_value[0] = (read_select[CTRL] & enable) | (read_select[STATUS] & idle);
+    read_value = read_value | ({32{read_select[PILOT_THRESHOLD]}} & 32'(pilot_threshold));
+    read_value = read_value | ({32{read_select[RATE]}} & {{15{rate[16]}}, rate});
+    read_value = read_value | ({32{read_select[DROP_COUNT]}} & 32'(drop_count));
+    read_value = read_value | ({32{read_select[ABORT_COUNT]}} & 32'(abort_count));
+    read_value = read_value | ({32{read_select[SKIP_COUNT]}} & 32'(skip_count));
+    read_value = read_value | ({32{read_select[LANE_ERROR_COUNT]}} & 32'(lane_error_count));
+    read_value = read_value | ({32{read_select[KERNEL_INDEX]}} & 32'(kernel_index));
+    read_value = read_value | ({32{read_select[KERNEL_DATA0]}} & kernel_data[0]);
+    read_value = read_value | ({32{read_select[KERNEL_DATA1]}} & kernel_data[1]);
+    read_value = read_value | ({32{read_select[KERNEL_DATA2]}} & kernel_data[2]);
+    read_value = read_value | ({32{read_select[KERNEL_DATA3]}} & kernel_data[3]);
   end
 
+  // response data needs no reset: the bus side takes it only after the acknowledge
   always_ff @(posedge core_clk) begin
     if (handshake_reset_core) begin
       ack_toggle <= 1'b0;
-      response_data <= '0;
       response_error <= 1'b0;
-    end else if (pending) begin
+    end else if (respond) begin
       ack_toggle <= ~ack_toggle;
-      response_data <= access_write ? 32'd0 : read_value;
-      response_error <= access_write & kernel_access & ~idle;
+      response_error <= refused;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (respond) begin
+      response_data <= read_value;
     end
   end
 

@@ -57,27 +57,51 @@ module tsc_deskew
 
   // The comparisons are registered to keep them off the pop path. A marker therefore takes
   // part in alignment from its second cycle at the head, when the registered results hold it.
-  always_ff @(posedge core_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int other = 0; other < 4; other++) begin
-        logic [15:0] ahead;
-        ahead = head_count[other] - head_count[lane];
-        older_than[lane][other] <= other != lane && ahead != 16'd0 && !ahead[15];
+  // Each pair is compared as two bytes, and the low byte's borrow selects the result in the
+  // next cycle, to halve the carry chain.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pair
+    for (genvar other = lane + 1; other < 4; other++) begin : g_other
+      logic [7:0] high_ahead;
+      logic [7:0] high_ahead_less;
+      logic       low_equal;
+      logic       borrow;
+      logic       other_newer_borrow;
+      logic       other_newer;
+      logic       lane_newer;
+
+      assign high_ahead = head_count[other][15:8] - head_count[lane][15:8];
+      assign high_ahead_less = head_count[other][15:8] - head_count[lane][15:8] - 8'd1;
+      assign low_equal = head_count[other][7:0] == head_count[lane][7:0];
+
+      always_ff @(posedge core_clk) begin
+        borrow <= head_count[other][7:0] < head_count[lane][7:0];
+        other_newer_borrow <= high_ahead_less < 8'h80;
+        other_newer <= ~high_ahead[7] & ~(low_equal & high_ahead == 8'h00);
+        lane_newer <= high_ahead[7] & ~(low_equal & high_ahead == 8'h80);
       end
+
+      assign older_than[lane][other] = borrow ? other_newer_borrow : other_newer;
+      assign older_than[other][lane] = borrow ? ~other_newer_borrow : lane_newer;
     end
+    assign older_than[lane][lane] = 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
     counts_equal <= head_count[0] == head_count[1] && head_count[0] == head_count[2]
                  && head_count[0] == head_count[3];
   end
 
+  // A marker that stays at the head is still there in the next cycle unless its lane is reset,
+  // so the registered flag alone marks it present.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       seen <= '0;
     end else begin
-      seen <= marker_at_head & ~head_pop;
+      seen <= marker_at_head & ~head_pop & ~lane_reset;
     end
   end
 
-  assign present = marker_at_head & seen;
+  assign present = seen;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_older
     assign older[lane] = |(older_than[lane] & present);
@@ -97,7 +121,7 @@ module tsc_deskew
   // pops
   always_comb begin
     if (state == ALIGN) begin
-      head_pop = head_valid & (~head_marker | (present & (older | {4{aligned | timeout}})));
+      head_pop = (head_valid & ~head_marker) | (present & (older | {4{aligned | timeout}}));
     end else begin
       head_pop = read_turn & head_valid & ~head_marker;
     end
@@ -133,7 +157,7 @@ module tsc_deskew
       read_turn <= '0;
     end else begin
       step <= step_next;
-      at_limit <= state == ALIGN & ~accept & step_next == 11'(DESKEW_ALIGN_TIMEOUT - 1);
+      at_limit <= state == ALIGN & |present & ~aligned & ~timeout & step == 11'(DESKEW_ALIGN_TIMEOUT - 2);
 
       read_turn <= {read_turn[2:0], read_turn[3]};
       if (abort || (state == READ && step == 11'(SYMBOL_WORDS - 1))) begin

@@ -166,8 +166,10 @@ module tsc_lane_rx
     .q  (lane_reset_core)
   );
 
+  // Deskew is itself held by the core reset, so it is told only of the lane's own reset and
+  // the core reset tree stays off its abort logic.
   assign read_reset = core_rst | lane_reset_core;
-  assign lane_reset = read_reset;
+  assign lane_reset = lane_reset_core;
 
   // head register
   logic [4:0] write_gray_core;

@@ -89,8 +89,8 @@ module tsc_leakage_corrector
   end
 
   // data delayed to meet its taps
-  logic [63:0] delay_data [2];
-  logic [1:0]  delay_first;
+  logic [63:0] delay_data;
+  logic        delay_first;
   logic [1:0]  delay_word;
   logic [1:0]  delay_output_first;
 
@@ -100,15 +100,14 @@ module tsc_leakage_corrector
       delay_word <= '0;
       delay_output_first <= '0;
     end else begin
-      delay_first <= {delay_first[0], slot_first};
+      delay_first <= slot_first;
       delay_word <= {delay_word[0], slot_word};
       delay_output_first <= {delay_output_first[0], slot_word & rd_index == 12'd1};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    delay_data[0] <= rd_data;
-    delay_data[1] <= delay_data[0];
+    delay_data <= rd_data;
   end
 
   // previous words; word -1 reads as zero
@@ -116,69 +115,167 @@ module tsc_leakage_corrector
   logic [31:0] previous_high;
 
   always_ff @(posedge core_clk) begin
-    if (delay_first[1]) begin
-      previous_word <= delay_data[1];
+    if (delay_first) begin
+      previous_word <= delay_data;
       previous_high <= '0;
-    end else if (delay_word[1]) begin
-      previous_word <= delay_data[1];
+    end else if (delay_word[0]) begin
+      previous_word <= delay_data;
       previous_high <= previous_word[63:32];
     end
   end
 
-  // subcarriers 2w-1 to 2w+3 around output word w
+  // subcarriers 2w-1 to 2w+3 around output word w, one cycle ahead of the taps
   logic [31:0] window [5];
 
   assign window[0] = previous_high;
   assign window[1] = previous_word[31:0];
   assign window[2] = previous_word[63:32];
-  assign window[3] = delay_data[1][31:0];
-  assign window[4] = delay_data[1][63:32];
+  assign window[3] = delay_data[31:0];
+  assign window[4] = delay_data[63:32];
 
-  // partial products, each 16 x 16 product split at the sample's byte boundary
-  function automatic logic signed [23:0] product_high(input logic [15:0] tap, input logic [7:0] sample_high);
-    return 24'(signed'(tap)) * 24'(signed'(sample_high));
+  // radix-4 digits {negative, double, single} of a sample, eight per 16-bit value
+  function automatic logic [23:0] booth_digits(input logic [15:0] value);
+    logic [16:0] bits;
+    logic [23:0] digits;
+    bits = {value, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      digits[3*digit] = bits[2*digit+1] ^ bits[2*digit];
+      digits[3*digit+1] = bits[2*digit+2] ? ~bits[2*digit+1] & ~bits[2*digit] : bits[2*digit+1] & bits[2*digit];
+      digits[3*digit+2] = bits[2*digit+2] & ~(bits[2*digit+1] & bits[2*digit]);
+    end
+    return digits;
   endfunction
 
-  function automatic logic signed [23:0] product_low(input logic [15:0] tap, input logic [7:0] sample_low);
-    return 24'(signed'(tap)) * 24'(signed'({1'b0, sample_low}));
-  endfunction
-
-  // per output and tap: hI xI - hQ xQ and hI xQ + hQ xI, high and low parts of the samples
-  logic signed [25:0] high_term [2][TAPS][2];
-  logic signed [25:0] low_term [2][TAPS][2];
+  // each side keeps its own copy of the encoded samples
+  logic [23:0] sample_real [2][TAPS];
+  logic [23:0] sample_imag [2][TAPS];
 
   always_ff @(posedge core_clk) begin
     for (int side = 0; side < 2; side++) begin
       for (int tap = 0; tap < TAPS; tap++) begin
-        high_term[side][tap][0] <= 26'(product_high(taps[side][tap][15:0], window[tap - CENTRE + 1 + side][15:8]))
-                                 - 26'(product_high(taps[side][tap][31:16], window[tap - CENTRE + 1 + side][31:24]));
-        high_term[side][tap][1] <= 26'(product_high(taps[side][tap][15:0], window[tap - CENTRE + 1 + side][31:24]))
-                                 + 26'(product_high(taps[side][tap][31:16], window[tap - CENTRE + 1 + side][15:8]));
-        low_term[side][tap][0] <= 26'(product_low(taps[side][tap][15:0], window[tap - CENTRE + 1 + side][7:0]))
-                                - 26'(product_low(taps[side][tap][31:16], window[tap - CENTRE + 1 + side][23:16]));
-        low_term[side][tap][1] <= 26'(product_low(taps[side][tap][15:0], window[tap - CENTRE + 1 + side][23:16]))
-                                + 26'(product_low(taps[side][tap][31:16], window[tap - CENTRE + 1 + side][7:0]));
+        sample_real[side][tap] <= booth_digits(window[tap - CENTRE + 1 + side][15:0]);
+        sample_imag[side][tap] <= booth_digits(window[tap - CENTRE + 1 + side][31:16]);
       end
     end
   end
 
-  // sum over the taps, with the rounding constant
-  logic signed [35:0] total_next [2][2];
-  logic signed [35:0] total [2][2];
+  // One row per digit, with its sign bit inverted so that the row is never negative. The constant
+  // below takes back the offsets, and a negative row's +1 sits in the free low bits of the next row.
+  localparam int WIDTH = 36;
+  localparam int PRODUCTS = 2 * TAPS;
+  localparam int GROUP_ROWS = 4 * TAPS + (PRODUCTS + 3) / 4;
+  localparam logic [WIDTH-1:0] ROW_OFFSETS = 36'h055550000;
+  localparam logic [WIDTH-1:0] CONSTANT = WIDTH'(PRODUCTS) * (~ROW_OFFSETS + WIDTH'(1)) + WIDTH'(8192);
+
+  function automatic logic [16:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit);
+    logic [16:0] single;
+    logic [16:0] double;
+    logic [16:0] row;
+    single = {multiplicand[15], multiplicand};
+    double = {multiplicand, 1'b0};
+    row = (({17{digit[0]}} & single) | ({17{digit[1]}} & double)) ^ {17{digit[2]}};
+    return {~row[16], row[15:0]};
+  endfunction
+
+  // products per output part: hI xI and -hQ xQ for the real part, hI xQ and hQ xI for the imaginary part
+  logic [WIDTH-1:0] rows [2][2][4][GROUP_ROWS];
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       for (int part = 0; part < 2; part++) begin
-        total_next[side][part] = 36'sd8192;
-        for (int tap = 0; tap < TAPS; tap++) begin
-          total_next[side][part] = total_next[side][part] + (36'(high_term[side][tap][part]) <<< 8) + 36'(low_term[side][tap][part]);
+        for (int group = 0; group < 4; group++) begin
+          for (int row = 0; row < GROUP_ROWS; row++) begin
+            rows[side][part][group][row] = '0;
+          end
+        end
+        for (int product = 0; product < PRODUCTS; product++) begin
+          logic [15:0] multiplicand;
+          logic [23:0] digits;
+          multiplicand = taps[side][product / 2][16*(product % 2) +: 16];
+          if (part == 0) begin
+            digits = product % 2 == 0 ? sample_real[side][product / 2] : sample_imag[side][product / 2] ^ 24'o44444444;
+          end else begin
+            digits = product % 2 == 0 ? sample_imag[side][product / 2] : sample_real[side][product / 2];
+          end
+          for (int digit = 0; digit < 8; digit++) begin
+            logic [WIDTH-1:0] row;
+            row = WIDTH'(booth_row(multiplicand, digits[3*digit +: 3])) << (2 * digit);
+            if (digit > 0) begin
+              row[2*digit-2] = digits[3*digit-1];
+            end
+            rows[side][part][digit / 2][2 * product + digit % 2] = row;
+          end
+          rows[side][part][product % 4][4 * TAPS + product / 4] = WIDTH'(digits[23]) << 14;
         end
       end
     end
   end
 
+  // partial products to eight rows in carry-save form, in groups of two digits
+  logic [WIDTH-1:0] group_sum [2][2][4];
+  logic [WIDTH-1:0] group_carry [2][2][4];
+  logic [WIDTH-1:0] partial [2][2][8];
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      for (genvar group = 0; group < 4; group++) begin : g_group
+        tsc_compress #(.WIDTH(WIDTH), .ROWS(GROUP_ROWS)) u_compress (
+          .rows (rows[side][part][group]),
+          .sum  (group_sum[side][part][group]),
+          .carry(group_carry[side][part][group])
+        );
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    total <= total_next;
+    for (int side = 0; side < 2; side++) begin
+      for (int part = 0; part < 2; part++) begin
+        for (int group = 0; group < 4; group++) begin
+          partial[side][part][2*group] <= group_sum[side][part][group];
+          partial[side][part][2*group+1] <= group_carry[side][part][group];
+        end
+      end
+    end
+  end
+
+  // eight rows and the constant to two
+  logic [WIDTH-1:0] merge_rows [2][2][9];
+  logic [WIDTH-1:0] merge_sum [2][2];
+  logic [WIDTH-1:0] merge_carry [2][2];
+  logic [WIDTH-1:0] pair_sum [2][2];
+  logic [WIDTH-1:0] pair_carry [2][2];
+
+  for (genvar side = 0; side < 2; side++) begin : g_merge_side
+    for (genvar part = 0; part < 2; part++) begin : g_merge_part
+      for (genvar row = 0; row < 8; row++) begin : g_row
+        assign merge_rows[side][part][row] = partial[side][part][row];
+      end
+
+      assign merge_rows[side][part][8] = CONSTANT;
+
+      tsc_compress #(.WIDTH(WIDTH), .ROWS(9)) u_merge (
+        .rows (merge_rows[side][part]),
+        .sum  (merge_sum[side][part]),
+        .carry(merge_carry[side][part])
+      );
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pair_sum <= merge_sum;
+    pair_carry <= merge_carry;
+  end
+
+  // final add
+  logic signed [35:0] total [2][2];
+
+  always_ff @(posedge core_clk) begin
+    for (int side = 0; side < 2; side++) begin
+      for (int part = 0; part < 2; part++) begin
+        total[side][part] <= signed'(pair_sum[side][part] + pair_carry[side][part]);
+      end
+    end
   end
 
   // scale by 2^-14 and saturate
@@ -201,7 +298,7 @@ module tsc_leakage_corrector
     corr_data[63:48] <= saturate(total[1][1]);
   end
 
-  // Valid and first run three cycles ahead of corr_data, so that the rotator can form its coefficients in
+  // Valid and first run four cycles ahead of corr_data, so that the rotator can form its coefficients in
   // time. The phase values are taken by the rotator with corr_first.
   assign corr_valid = delay_word[1];
   assign corr_first = delay_output_first[1];

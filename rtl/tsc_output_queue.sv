@@ -20,8 +20,6 @@ module tsc_output_queue (
 
   // storage, one clock gate per entry
   logic [4:0]  write_pointer;
-  logic [4:0]  read_pointer;
-  logic [5:0]  stored;
   logic [63:0] entry [DEPTH];
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -43,24 +41,57 @@ module tsc_output_queue (
     assign entry[index] = word;
   end
 
-  // east register
-  logic load;
+  // prefetch register, refilled from the entry under the one-hot read select
+  logic [DEPTH-1:0] read_select;
+  logic [5:0]       stored;
+  logic             stored_any;
+  logic [63:0]      next_data;
+  logic             next_valid;
+  logic             load;
+  logic             fetch;
+  logic [63:0]      read_word;
 
-  assign load = stored != 6'd0 & (~eq_valid | eq_ready);
+  assign stored_any = stored != 6'd0;
+  assign load = next_valid & (~eq_valid | eq_ready);
+  assign fetch = stored_any & (~next_valid | load);
+
+  always_comb begin
+    read_word = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      read_word = read_word | (entry[index] & {64{read_select[index]}});
+    end
+  end
+
+  // Both count updates are formed ahead and picked by fetch, because eq_ready arrives late in the cycle.
+  logic [5:0] stored_kept;
+  logic [5:0] stored_fetched;
+
+  assign stored_kept = stored + 6'(in_valid);
+  assign stored_fetched = stored + 6'(in_valid) - 6'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       stored <= '0;
+      next_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 5'(in_valid);
-      read_pointer <= read_pointer + 5'(load);
-      stored <= stored + 6'(in_valid) - 6'(load);
+      stored <= fetch ? stored_fetched : stored_kept;
+      if (fetch) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      next_valid <= fetch | next_valid & ~load;
     end
   end
 
-  // eq_valid leaves reset one cycle ahead of the rest of the core
+  always_ff @(posedge core_clk) begin
+    if (fetch) begin
+      next_data <= read_word;
+    end
+  end
+
+  // east register; eq_valid leaves reset one cycle ahead of the rest of the core
   always_ff @(posedge core_clk) begin
     if (core_rst_early | core_rst) begin
       eq_valid <= 1'b0;
@@ -73,24 +104,30 @@ module tsc_output_queue (
 
   always_ff @(posedge core_clk) begin
     if (load) begin
-      eq_data <= entry[read_pointer];
+      eq_data <= next_data;
     end
   end
 
-  // Credits count the entries neither stored nor in flight. credit_ok assumes a credit is taken in the
-  // current cycle, so it is registered without waiting for credit_take.
+  // Credits count the entries neither stored nor in flight, and return when a word leaves the entries.
+  // credit_ok assumes a credit is taken in the current cycle, so it is registered without waiting for
+  // credit_take.
   logic [5:0] credits;
+  logic [5:0] credits_kept;
+  logic [5:0] credits_fetched;
+
+  assign credits_kept = credits - 6'(credit_take);
+  assign credits_fetched = credits - 6'(credit_take) + 6'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       credits <= 6'(DEPTH);
       credit_ok <= 1'b1;
     end else begin
-      credits <= credits - 6'(credit_take) + 6'(load);
-      credit_ok <= load ? credits != 6'd0 : credits > 6'd1;
+      credits <= fetch ? credits_fetched : credits_kept;
+      credit_ok <= fetch ? credits != 6'd0 : credits > 6'd1;
     end
   end
 
-  assign empty = credits == 6'(DEPTH) & ~eq_valid;
+  assign empty = credits == 6'(DEPTH) & ~next_valid & ~eq_valid;
 
 endmodule
