@@ -288,17 +288,17 @@ so only the fit and the corrector and rotator pipelines count.
 Step                                                        Cycles
 ==========================================================  ======
 Ingest register                                             1
-Conjugate product (reference multiples formed in advance)   3
+Conjugate product (reference multiples formed in advance)   4
 Phase extraction, one CORDIC iteration a cycle              14
 Last pilot's terms into the numerators                      2
-Numerator magnitudes                                        1
+Numerator magnitudes                                        2
 Both divides in parallel (overflow test and 14 steps)       14
-Ramp, phase, rate and start values                          2
+Ramp, phase, rate and start values                          3
 Read start, SRAM read, pair, row and bank registers         5
 Kernel table read, corrector products and sum               5
 Rotator multiply                                            4
 Output queue, prefetch and east register                    3
-Total                                                       54
+Total                                                       57
 ==========================================================  ======
 
 The phase extractor has two CORDIC units that take alternate pilots, each one iteration a cycle, so together they accept one pilot every 8 cycles and only the divides run once per symbol. The first words of a Full bank are read ahead of the fit, so the read start costs no SRAM cycle after it. The testbench counts the core_clk edge that transfers the word, one more than the table. The measured figure is in

@@ -18,6 +18,7 @@ module tsc_cordic (
   logic        running;
   logic [3:0]  step;
   logic [13:1] shift_select;
+  logic [13:1] shift_select_low;
   logic [24:0] x;
   logic [24:0] y;
   logic [15:0] z;
@@ -91,12 +92,13 @@ module tsc_cordic (
     endcase
   end
 
-  // the shift is a one-hot select from a register rather than a shifter, to keep it short
+  // the shift is a one-hot select from a register rather than a shifter, to keep it short; the copy
+  // for y is kept inverted so that synthesis does not merge it
   always_comb begin
     x_shifted = '0;
     y_shifted = '0;
     for (int i = 1; i <= 13; i++) begin
-      x_shifted = x_shifted | ({25{shift_select[i]}} & 25'($signed(x) >>> i));
+      x_shifted = x_shifted | ({25{!shift_select_low[i]}} & 25'($signed(x) >>> i));
       y_shifted = y_shifted | ({25{shift_select[i]}} & 25'($signed(y) >>> i));
     end
   end
@@ -106,8 +108,8 @@ module tsc_cordic (
   assign y_next = y + (x_shifted ^ {25{up}}) + 25'(up);
   assign z_next = up ? z + table_value : z - table_value;
 
-  // the offset is wanted one cycle before the last iteration
-  assign request = running && step == 4'd12;
+  // the offset is wanted three cycles before the last iteration
+  assign request = running && step == 4'd10;
 
   // sequencing
   always_ff @(posedge core_clk) begin
@@ -115,6 +117,7 @@ module tsc_cordic (
       running <= 1'b0;
       step <= 4'd0;
       shift_select <= '0;
+      shift_select_low <= '1;
       done <= 1'b0;
     end else begin
       done <= running && step == 4'd13;
@@ -122,10 +125,12 @@ module tsc_cordic (
         running <= 1'b1;
         step <= 4'd1;
         shift_select <= 13'd1;
+        shift_select_low <= ~13'd1;
       end else if (running) begin
         running <= step != 4'd13;
         step <= step + 4'd1;
         shift_select <= {shift_select[12:1], 1'b0};
+        shift_select_low <= {shift_select_low[12:1], 1'b1};
       end
     end
   end
@@ -142,12 +147,22 @@ module tsc_cordic (
     end
   end
 
-  // iteration 14 adds +/-1 by the sign of y_next, so both candidates are kept with the offset removed
+  // iteration 14 adds +/-1 by the sign of y_next, so both candidates are kept with the offset removed;
+  // with T[13] = 1 they are z - offset + 2, z - offset or z - offset - 2, from offsets formed at step 12
+  logic [15:0] offset_middle;
+  logic [15:0] offset_below;
+  logic [15:0] offset_above;
+
   always_ff @(posedge core_clk) begin
+    if (running && step == 4'd12) begin
+      offset_middle <= angle_offset;
+      offset_below <= angle_offset - 16'd2;
+      offset_above <= angle_offset + 16'd2;
+    end
     if (running && step == 4'd13) begin
       angle_up <= !y_next[24];
-      angle_high <= z_next + 16'd1 - angle_offset;
-      angle_low <= z_next - 16'd1 - angle_offset;
+      angle_high <= z - (up ? offset_below : offset_middle);
+      angle_low <= z - (up ? offset_middle : offset_above);
     end
   end
 

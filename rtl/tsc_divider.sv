@@ -53,13 +53,23 @@ module tsc_divider #(
     end
   end
 
+  logic running;
+  logic overflow_test;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       steps_left <= 4'd0;
-    end else if (load) begin
-      steps_left <= 4'd14;
-    end else if (steps_left != 4'd0) begin
-      steps_left <= steps_left - 4'd1;
+      running <= 1'b0;
+      overflow_test <= 1'b0;
+    end else begin
+      overflow_test <= load;
+      if (load) begin
+        steps_left <= 4'd14;
+        running <= 1'b1;
+      end else if (running) begin
+        steps_left <= steps_left - 4'd1;
+        running <= steps_left != 4'd1;
+      end
     end
   end
 
@@ -70,13 +80,13 @@ module tsc_divider #(
       dividend_low <= {magnitude[27-SCALE:0], SCALE'(0)};
       quotient <= '0;
       quotient_less <= '1;
-    end else if (steps_left != 4'd0) begin
+    end else if (running) begin
       remainder <= REMAINDER_WIDTH'(remainder_next);
       dividend_low <= {dividend_low[25:0], 2'b00};
       quotient <= {quotient[25:0], digit};
       quotient_less <= digit == 2'd0 ? {quotient_less[25:0], 2'd3} : {quotient[25:0], digit - 2'd1};
     end
-    if (steps_left == 4'd14) begin
+    if (overflow_test) begin
       overflow <= remainder >= REMAINDER_WIDTH'(divisor);
     end
   end

@@ -21,7 +21,7 @@ module tsc_fit_products (
   //   1      weight Ca = 2 T2 - 255 T1; 7 weight Cr = 255 S0 - 2 T1 (S0 with the last pilot from step 7)
   //   8-11   D0 = S0 T2 - T1 T1 in the slope accumulator, 12 to binary, 13 triple
   //   13-16  slope T1 Y0 - S0 R, 13-17 intercept Ca Y0 + Cr R, most significant digits first
-  //   18-19  the last pilot's angle w times T1 and Ca added in, 20 numerator magnitudes to the dividers
+  //   18-19  the last pilot's angle w times T1 and Ca added in, 20 numerators, 21 magnitudes to the dividers
   logic [24:0] intercept_weight;
   logic [17:0] moment_weight;
 
@@ -184,7 +184,7 @@ module tsc_fit_products (
   assign divisor_double = {divisor, 1'b0};
 
   // numerators modulo their widths, with their magnitudes from N and N - 1 summed side by side,
-  // since -N is ~(N - 1); the dividers load them at step 20
+  // since -N is ~(N - 1); the dividers load them at step 21
   logic [47:0] slope_numerator;
   logic [47:0] slope_less_sum;
   logic [47:0] slope_less_carry;
@@ -210,10 +210,14 @@ module tsc_fit_products (
     .carry(intercept_less_carry)
   );
 
-  assign slope_numerator = slope_sum + slope_carry;
-  assign slope_less = slope_less_sum + slope_less_carry;
-  assign intercept_numerator = intercept_sum + intercept_carry;
-  assign intercept_less = intercept_less_sum + intercept_less_carry;
+  always_ff @(posedge core_clk) begin
+    if (fit_step == 6'd20) begin
+      slope_numerator <= slope_sum + slope_carry;
+      slope_less <= slope_less_sum + slope_less_carry;
+      intercept_numerator <= intercept_sum + intercept_carry;
+      intercept_less <= intercept_less_sum + intercept_less_carry;
+    end
+  end
 
   assign slope_negative = slope_numerator[47];
   assign slope_magnitude = slope_negative ? ~slope_less : slope_numerator;

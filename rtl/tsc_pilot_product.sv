@@ -1,5 +1,6 @@
 module tsc_pilot_product (
   input  logic        core_clk,
+  input  logic        row_enable,
   input  logic        enable,
   input  logic        first,
   input  logic [8:0]  bits_a,
@@ -13,7 +14,12 @@ module tsc_pilot_product (
 );
 
   // pilot_a ra + pilot_b rb (or minus) in carry-save form, two radix-16 digits of each pilot component a
-  // cycle, high byte first; multiples holds r, 3r, 5r and 7r of the reference component, 19 bits each
+  // cycle, high byte first; multiples holds r, 3r, 5r and 7r of the reference component, 19 bits each.
+  // The selected rows are registered and summed in the next cycle.
+  logic [19:0] select_a [2];
+  logic [19:0] select_b [2];
+  logic [1:0]  select_negative_a;
+  logic [1:0]  select_negative_b;
   logic [19:0] row_a [2];
   logic [19:0] row_b [2];
   logic [1:0]  negative_a;
@@ -24,17 +30,26 @@ module tsc_pilot_product (
       .bits     (bits_a[4*k+4:4*k]),
       .multiples(multiples_a),
       .subtract (subtract_a),
-      .row      (row_a[k]),
-      .negative (negative_a[k])
+      .row      (select_a[k]),
+      .negative (select_negative_a[k])
     );
 
     tsc_pilot_digit u_digit_b (
       .bits     (bits_b[4*k+4:4*k]),
       .multiples(multiples_b),
       .subtract (subtract_b),
-      .row      (row_b[k]),
-      .negative (negative_b[k])
+      .row      (select_b[k]),
+      .negative (select_negative_b[k])
     );
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (row_enable) begin
+      row_a <= select_a;
+      row_b <= select_b;
+      negative_a <= select_negative_a;
+      negative_b <= select_negative_b;
+    end
   end
 
   // rows are not sign-extended: each sign bit is inverted and 2^19 of every row is taken off through

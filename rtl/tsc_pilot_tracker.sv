@@ -28,6 +28,8 @@ module tsc_pilot_tracker (
   logic       flush;
   logic       word_take;
 
+  localparam int PILOT_DELAY = 1;
+
   assign flush = sym_abort && (active || sym_start);
   assign word_take = word_valid && (active || sym_start) && !sym_abort;
 
@@ -41,13 +43,24 @@ module tsc_pilot_tracker (
     end
   end
 
-  // the fit is timed from the last pilot, word 2044; fit_step counts the cycles after it
-  localparam logic [5:0] LAST_STEP = 6'd36;
+  // the fit is timed from the last pilot, word 2044; fit_step counts the cycles after it, less the
+  // pipeline stages ahead of the phase extraction
+  localparam logic [5:0] LAST_STEP = 6'd38;
+
+  logic [1:0] last_pilot_delay;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || flush) begin
+      last_pilot_delay <= '0;
+    end else begin
+      last_pilot_delay <= {last_pilot_delay[0], word_take && word_index == 11'd2044};
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst || flush) begin
       fit_step <= 6'd0;
-    end else if (word_take && word_index == 11'd2044) begin
+    end else if (last_pilot_delay[PILOT_DELAY-1]) begin
       fit_step <= 6'd1;
     end else if (fit_step == LAST_STEP) begin
       fit_step <= 6'd0;
@@ -93,6 +106,8 @@ module tsc_pilot_tracker (
   logic [15:0]        count_gap;
   logic               restart_now;
   logic               restart;
+  logic               restart_second;
+  logic               restart_third;
   logic               fit_allowed;
   logic [11:0]        window_step;
   logic [9:0]         gap_left;
@@ -118,6 +133,8 @@ module tsc_pilot_tracker (
       symbol_window <= sym_window;
       symbol_first <= sym_first;
     end
+    restart_second <= restart;
+    restart_third <= restart_second;
     if (setup) begin
       restart <= restart_now;
       fit_allowed <= !symbol_first && count_gap == 16'd1 && reference_valid;
@@ -213,9 +230,10 @@ module tsc_pilot_tracker (
     end
   end
 
-  // conjugate product cI = pI rI + pQ rQ, cQ = pQ rI - pI rQ: the high and then the low pilot bytes into
-  // carry-save totals, then the sums
+  // conjugate product cI = pI rI + pQ rQ, cQ = pQ rI - pI rQ: the high and then the low pilot bytes
+  // selected, then into carry-save totals, then the sums
   logic        product_second;
+  logic        product_third;
   logic        product_valid;
   logic        product_odd;
   logic [8:0]  real_bits;
@@ -230,8 +248,9 @@ module tsc_pilot_tracker (
 
   tsc_pilot_product u_real_product (
     .core_clk     (core_clk),
-    .enable       (pilot_valid || product_second),
-    .first        (pilot_valid),
+    .row_enable   (pilot_valid || product_second),
+    .enable       (product_second || product_third),
+    .first        (product_second),
     .bits_a       (real_bits),
     .multiples_a  (multiples_real),
     .subtract_a   (1'b0),
@@ -244,8 +263,9 @@ module tsc_pilot_tracker (
 
   tsc_pilot_product u_imag_product (
     .core_clk     (core_clk),
-    .enable       (pilot_valid || product_second),
-    .first        (pilot_valid),
+    .row_enable   (pilot_valid || product_second),
+    .enable       (product_second || product_third),
+    .first        (product_second),
     .bits_a       (imag_bits),
     .multiples_a  (multiples_real),
     .subtract_a   (1'b0),
@@ -264,11 +284,13 @@ module tsc_pilot_tracker (
   always_ff @(posedge core_clk) begin
     if (core_rst || flush) begin
       product_second <= 1'b0;
+      product_third <= 1'b0;
       product_valid <= 1'b0;
       conjugate_valid <= 1'b0;
     end else begin
       product_second <= pilot_valid;
-      product_valid <= product_second;
+      product_third <= product_second;
+      product_valid <= product_third;
       conjugate_valid <= product_valid;
     end
   end
@@ -509,6 +531,7 @@ module tsc_pilot_tracker (
   );
 
   // slope b = trunc(Nb0 2^8 / D0), intercept a = trunc(Na0 2^7 / D0)
+  logic        divide_load;
   logic        slope_sign;
   logic        intercept_sign;
   logic        slope_overflow;
@@ -519,7 +542,8 @@ module tsc_pilot_tracker (
   logic [27:0] intercept_quotient_less;
 
   always_ff @(posedge core_clk) begin
-    if (fit_step == 6'd20) begin
+    divide_load <= fit_step == 6'd20;
+    if (fit_step == 6'd21) begin
       slope_sign <= slope_negative;
       intercept_sign <= intercept_negative;
     end
@@ -531,7 +555,7 @@ module tsc_pilot_tracker (
   ) u_slope_divider (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
-    .load          (fit_step == 6'd20),
+    .load          (divide_load),
     .magnitude     (slope_magnitude),
     .divisor       (divisor),
     .divisor_double(divisor_double),
@@ -547,7 +571,7 @@ module tsc_pilot_tracker (
   ) u_intercept_divider (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
-    .load          (fit_step == 6'd20),
+    .load          (divide_load),
     .magnitude     (intercept_magnitude),
     .divisor       (divisor),
     .divisor_double(divisor_double),
@@ -557,82 +581,122 @@ module tsc_pilot_tracker (
     .quotient_less (intercept_quotient_less)
   );
 
-  // ramp and phase are brought up to this symbol in place while the divides run
+  // values kept when the fit is skipped, and the start value bases
   logic [27:0] start_base;
   logic [27:0] step_base;
   logic [27:0] slope_hold;
   logic [27:0] intercept_hold;
   logic [16:0] rate_hold;
-  logic [16:0] shift_hold;
-
-  assign slope_hold = restart ? 28'd0 : slope_last;
-  assign intercept_hold = restart ? 28'd0 : intercept_last;
-  assign rate_hold = restart ? 17'd0 : rate_last;
 
   always_ff @(posedge core_clk) begin
     if (fit_step == 6'd15) begin
-      shift_hold <= 17'd256 - rate_hold;
+      slope_hold <= restart ? 28'd0 : slope_last;
+      intercept_hold <= restart_second ? 28'd0 : intercept_last;
+      rate_hold <= restart_third ? 17'd0 : rate_last;
     end
-    if (fit_step == 6'd16) begin
+    if (fit_step == 6'd17) begin
       start_base <= {ramp[16:0], 11'd0} - phase;
       step_base <= 28'd0 - ramp;
     end
   end
 
-  // step 35: quotients with saturation, ramp, phase and start values
+  // the last steps; their registers load every cycle where the operands hold from then on
+  logic select_stage;
+  logic phase_enable;
+  logic last_enable;
+  logic state_enable;
+
+  always_ff @(posedge core_clk) begin
+    select_stage <= fit_step == 6'd35;
+    phase_enable <= select_stage;
+    last_enable <= fit_step == LAST_STEP - 6'd1;
+    state_enable <= phase_enable;
+  end
+
+  // step 35: one-hot selects; the last quotient digit is still to come, so bit 25 is the final bit 27
   localparam logic [27:0] LIMIT = 28'h7FF_FFFF;
   localparam logic [27:0] LIMIT_NEGATED = 28'h800_0001;
 
-  logic        slope_saturated;
-  logic        intercept_saturated;
-  logic [27:0] slope_value;
-  logic [27:0] intercept_value;
-  logic [27:0] slope_next;
-  logic [27:0] intercept_next;
+  logic       slope_saturated;
+  logic       slope_saturating;
+  logic       intercept_saturating;
+  logic [4:0] slope_select;
+  logic [4:0] intercept_select;
 
   assign slope_saturated = slope_overflow || slope_quotient[27];
-  assign intercept_saturated = intercept_overflow || intercept_quotient[27];
+  assign slope_saturating = slope_overflow || slope_quotient[25];
+  assign intercept_saturating = intercept_overflow || intercept_quotient[25];
 
-  always_comb begin
-    if (slope_saturated) begin
-      slope_value = slope_sign ? LIMIT_NEGATED : LIMIT;
-    end else begin
-      slope_value = slope_sign ? ~slope_quotient_less : slope_quotient;
-    end
-    if (intercept_saturated) begin
-      intercept_value = intercept_sign ? LIMIT_NEGATED : LIMIT;
-    end else begin
-      intercept_value = intercept_sign ? ~intercept_quotient_less : intercept_quotient;
+  always_ff @(posedge core_clk) begin
+    if (fit_step == 6'd35) begin
+      slope_select <= {!fit_made,
+                       fit_made && slope_saturating && !slope_sign,
+                       fit_made && slope_saturating && slope_sign,
+                       fit_made && !slope_saturating && !slope_sign,
+                       fit_made && !slope_saturating && slope_sign};
+      intercept_select <= {!fit_made,
+                           fit_made && intercept_saturating && !intercept_sign,
+                           fit_made && intercept_saturating && intercept_sign,
+                           fit_made && !intercept_saturating && !intercept_sign,
+                           fit_made && !intercept_saturating && intercept_sign};
     end
   end
 
-  assign slope_next = fit_made ? slope_value : slope_hold;
-  assign intercept_next = fit_made ? intercept_value : intercept_hold;
-
-  logic [27:0] start_sum;
-  logic [27:0] start_carry;
-
-  tsc_carry_save #(.WIDTH(28)) u_start (
-    .a    (start_base),
-    .b    ({slope_next[16:0], 11'd0}),
-    .c    (~{intercept_next[23:0], 4'd0}),
-    .sum  (start_sum),
-    .carry(start_carry)
-  );
-
+  // step 36: new slope and intercept, rate limits
+  logic [27:0] slope_next;
+  logic [27:0] intercept_next;
   logic        rate_high;
   logic        rate_low;
 
   always_ff @(posedge core_clk) begin
-    if (fit_step == 6'd35) begin
-      phase_start <= start_sum + (start_carry | 28'd1);
-      phase_step <= step_base - slope_next;
-      rate_high <= !slope_sign && (slope_saturated || slope_quotient >= 28'd34818);
-      rate_low <= slope_sign && (slope_saturated || slope_quotient >= 28'd34817);
+    slope_next <= ({28{slope_select[4]}} & slope_hold)
+                | ({28{slope_select[3]}} & LIMIT)
+                | ({28{slope_select[2]}} & LIMIT_NEGATED)
+                | ({28{slope_select[1]}} & slope_quotient)
+                | ({28{slope_select[0]}} & ~slope_quotient_less);
+    intercept_next <= ({28{intercept_select[4]}} & intercept_hold)
+                    | ({28{intercept_select[3]}} & LIMIT)
+                    | ({28{intercept_select[2]}} & LIMIT_NEGATED)
+                    | ({28{intercept_select[1]}} & intercept_quotient)
+                    | ({28{intercept_select[0]}} & ~intercept_quotient_less);
+    rate_high <= !slope_sign && (slope_saturated || slope_quotient >= 28'd34818);
+    rate_low <= slope_sign && (slope_saturated || slope_quotient >= 28'd34817);
+  end
+
+  // ramp and phase advance by one adder each: missing symbols at step 14, the window step at 15
+  // and the new slope and intercept at 37; a restart clears them after the first additions
+  logic        ramp_add;
+  logic        phase_add;
+  logic        ramp_clear;
+  logic        phase_clear;
+  logic [27:0] ramp_addend;
+  logic [27:0] phase_addend;
+
+  always_ff @(posedge core_clk) begin
+    ramp_add <= fit_step == 6'd13 || fit_step == 6'd14 || fit_step == 6'd36;
+    phase_add <= fit_step == 6'd13 || fit_step == 6'd36;
+    phase_clear <= fit_step == 6'd14 && restart_third;
+    ramp_clear <= fit_step == 6'd15 && restart_third;
+    if (fit_step == 6'd13) begin
+      ramp_addend <= catch_ramp;
+      phase_addend <= catch_phase;
+    end else if (fit_step == 6'd14) begin
+      ramp_addend <= {window_step, 16'd0};
+    end else begin
+      ramp_addend <= ({28{slope_select[4]}} & slope_hold)
+                   | ({28{slope_select[3]}} & LIMIT)
+                   | ({28{slope_select[2]}} & LIMIT_NEGATED)
+                   | ({28{slope_select[1]}} & slope_quotient)
+                   | ({28{slope_select[0]}} & ~slope_quotient_less);
+      phase_addend <= {intercept_hold[23:0], 4'd0} & {28{intercept_select[4]}}
+                    | {LIMIT[23:0], 4'd0} & {28{intercept_select[3]}}
+                    | {LIMIT_NEGATED[23:0], 4'd0} & {28{intercept_select[2]}}
+                    | {intercept_quotient[23:0], 4'd0} & {28{intercept_select[1]}}
+                    | {~intercept_quotient_less[23:0], 4'd0} & {28{intercept_select[0]}};
     end
   end
 
-  // step 36: E = floor(b 15420 / 2^14) with 15420 = 2^14 - 2^10 + 2^6 - 2^2 from the new slope_last;
+  // step 37: E = floor(b 15420 / 2^14) with 15420 = 2^14 - 2^10 + 2^6 - 2^2 from the new slope;
   // outside |b| <= 34817 E is clamped, so 17 bits of b are enough, and 2^8 - E =
   // floor((2^22 + 2^14 - 1 - b 15420) / 2^14) is formed beside it
   logic [31:0] slope_wide;
@@ -647,7 +711,7 @@ module tsc_pilot_tracker (
   logic [31:0] shift_sum_next;
   logic [31:0] shift_carry_next;
 
-  assign slope_wide = 32'($signed(slope_last[16:0]));
+  assign slope_wide = 32'($signed(slope_next[16:0]));
 
   // each negated row's +1 goes into a free carry bit
   tsc_carry_save #(.WIDTH(32)) u_rate_first (
@@ -690,35 +754,51 @@ module tsc_pilot_tracker (
     .carry(shift_carry_next)
   );
 
+  logic [31:0] rate_sum;
+  logic [31:0] rate_carry;
+  logic [31:0] shift_sum;
+  logic [31:0] shift_carry;
+  logic [3:0]  rate_select;
+  logic [16:0] shift_hold;
+  logic [27:0] start_partial;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_enable) begin
+      phase_step <= step_base - slope_next;
+    end
+    rate_sum <= rate_sum_next;
+    rate_carry <= rate_carry_next | 32'd1;
+    shift_sum <= shift_sum_next;
+    shift_carry <= shift_carry_next;
+    rate_select <= {!fit_made,
+                    fit_made && rate_high,
+                    fit_made && rate_low,
+                    fit_made && !rate_high && !rate_low};
+    shift_hold <= 17'd256 - rate_hold;
+    start_partial <= start_base + {slope_next[16:0], 11'd0};
+  end
+
+  // step 38: start values and rate
   logic [31:0] rate_total;
   logic [31:0] shift_total;
-  logic [16:0] rate_value;
-  logic [16:0] shift_value;
   logic [16:0] rate_next;
   logic [16:0] shift_next;
 
-  assign rate_total = rate_sum_next + (rate_carry_next | 32'd1);
-  assign shift_total = shift_sum_next + shift_carry_next;
-
-  always_comb begin
-    if (rate_high) begin
-      rate_value = 17'h08000;
-      shift_value = 17'h18100;
-    end else if (rate_low) begin
-      rate_value = 17'h18000;
-      shift_value = 17'h08100;
-    end else begin
-      rate_value = 17'(rate_total >> 14);
-      shift_value = 17'(shift_total >> 14);
-    end
-  end
-
-  assign rate_next = fit_made ? rate_value : rate_hold;
-  assign shift_next = fit_made ? shift_value : shift_hold;
+  assign rate_total = rate_sum + rate_carry;
+  assign shift_total = shift_sum + shift_carry;
+  assign rate_next = ({17{rate_select[3]}} & rate_hold)
+                   | ({17{rate_select[2]}} & 17'h08000)
+                   | ({17{rate_select[1]}} & 17'h18000)
+                   | ({17{rate_select[0]}} & 17'(rate_total >> 14));
+  assign shift_next = ({17{rate_select[3]}} & shift_hold)
+                    | ({17{rate_select[2]}} & 17'h18100)
+                    | ({17{rate_select[1]}} & 17'h08100)
+                    | ({17{rate_select[0]}} & 17'(shift_total >> 14));
 
   always_ff @(posedge core_clk) begin
-    if (fit_step == LAST_STEP) begin
+    if (last_enable) begin
       fit_skipped <= !fit_made;
+      phase_start <= start_partial - {intercept_next[23:0], 4'd0};
       shift_start <= {shift_next, 11'd0};
       shift_step <= 28'($signed(rate_next));
     end
@@ -737,20 +817,21 @@ module tsc_pilot_tracker (
       started <= 1'b0;
       reference_valid <= 1'b0;
     end else begin
-      if (fit_step == 6'd14) begin
-        ramp <= restart ? 28'd0 : ramp + catch_ramp;
-        phase <= restart ? 28'd0 : phase + catch_phase;
+      if (ramp_clear) begin
+        ramp <= '0;
+      end else if (ramp_add) begin
+        ramp <= ramp + ramp_addend;
       end
-      if (fit_step == 6'd15) begin
-        ramp <= ramp + {window_step, 16'd0};
+      if (phase_clear) begin
+        phase <= '0;
+      end else if (phase_add) begin
+        phase <= phase + phase_addend;
       end
-      if (fit_step == 6'd35) begin
-        ramp <= ramp + slope_next;
-        phase <= phase + {intercept_next[23:0], 4'd0};
+      if (state_enable) begin
         slope_last <= slope_next;
         intercept_last <= intercept_next;
       end
-      if (fit_step == LAST_STEP) begin
+      if (last_enable) begin
         rate_last <= rate_next;
         count_last <= symbol_count;
         window_last <= symbol_window;
