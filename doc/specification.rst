@@ -272,8 +272,10 @@ step every cycle; the odd subcarrier adds one step to the even one.
 Output queue
 ------------
 
-The output queue holds 32 words, followed by a prefetch register and the east port register, so that eq_ready only
-enables those two registers and never selects among the 32 entries. A word moves on the east port in each cycle in which
+The output queue holds 24 words, followed by a prefetch register and the east port register, so that eq_ready only
+enables those two registers and never selects among the entries. The read pipeline's credit loop is about 20 cycles,
+so 24 entries keep a symbol at one word per cycle; the plan's 32 would put the core domain over the 15 scan chains of
+640 flops that it can have. A word moves on the east port in each cycle in which
 eq_valid and eq_ready are both high. eq_data and eq_valid are held while eq_valid is high and eq_ready low. With eq_ready
 held high a symbol leaves in 2,048 consecutive cycles.
 

@@ -669,8 +669,13 @@ def run_lane_faults():
     case = Case("lane_faults", "prng", 505, figures=("latency",), limit_us=170)
     epsilon = 0.4 * 2 ** -13
     channel = Channel(15, epsilon, -0.04)
-    outcomes = {3: "aborted", 6: "ignored", 9: "ignored", 13: "aborted", 17: "aborted"}
+    outcomes = {1: "ignored", 2: "ignored", 3: "aborted", 6: "ignored", 9: "ignored", 13: "aborted", 17: "aborted"}
     realistic_stream(case, channel, 0x7FFE, [512] * 20, outcomes=outcomes)
+
+    # lane 2's count is wrong by one across a byte boundary, newer (0x8000 among 0x7FFF) and then older (0x7FFF among
+    # 0x8000), so deskew's byte-wise count compare must carry between the bytes
+    for index, count in ((1, 0x8000), (2, 0x7FFF)):
+        case.symbols[index]["markers"][2] = (case.symbols[index]["markers"][2] & ~0xFFFF) | count
     case.symbols[3]["abort_time"] = 3 * PERIOD + 200
     corrupted = case.symbols[6]["markers"][1] ^ (1 << 40)
     case.symbols[6]["markers"][1] = corrupted

@@ -16,7 +16,8 @@ module tsc_output_queue (
   output logic        empty
 );
 
-  localparam int DEPTH = 32;
+  // 24 entries cover the credit loop of about 20 cycles, so a symbol still leaves in 2,048 cycles
+  localparam int DEPTH = 24;
 
   // storage, one clock gate per entry
   logic [4:0]  write_pointer;
@@ -76,7 +77,9 @@ module tsc_output_queue (
       stored <= '0;
       next_valid <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 5'(in_valid);
+      if (in_valid) begin
+        write_pointer <= write_pointer == 5'(DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
+      end
       stored <= fetch ? stored_fetched : stored_kept;
       if (fetch) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
