@@ -640,7 +640,9 @@ def run_pilots():
     # a tent of pilot phase, rising 0.45 turn a pilot to the middle and falling back, drives the intercept far past its
     # limit: positive for symbol 8 and negative for symbol 9, which returns to plain pilots
     tent = np.minimum(np.arange(model.PILOTS), model.PILOTS - 1 - np.arange(model.PILOTS)) * 0.45
-    scales = {3: single, 6: np.zeros(model.PILOTS), 8: np.exp(2j * np.pi * tent)}
+    # a gentler tent in symbol 5 keeps the intercept near 3.8 turns, large but inside its limit
+    scales = {3: single, 5: np.exp(2j * np.pi * tent * 0.06 / 0.45), 6: np.zeros(model.PILOTS),
+              8: np.exp(2j * np.pi * tent)}
     realistic_stream(case, channel, 0x0042, [3000] * 10, pilot_scales=scales)
     prepare(case, [random_kernel(case.rng, i) for i in range(256)], 2 ** 15 * 1.05, threshold=600)
     case.start_lanes()

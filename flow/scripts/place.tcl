@@ -1,0 +1,22 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+load_stage global_place
+estimate_parasitics -placement
+
+# electrical repair, legal placement, then setup repair at SS
+repair_design -slew_margin 10 -cap_margin 10
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/report.tcl
+report_stage place_design
+
+# The worst path first: a full TNS sweep did not finish a pass in 15 minutes at this size.
+repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_gate_cloning -max_passes $::env(REPAIR_PASSES)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+save_stage place
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/placed.png

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+passed=0
+failed=0
+names=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# lock, design, bench, coverage and mutants
+step function signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# synthesis to global placement with its checks, then signoff --early on that database and the floorplan
+# rules, on the placed design and on a copy with one macro flipped, which must fail
+step place make place-check THREADS="$THREADS"
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${names[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
