@@ -145,7 +145,9 @@ Second review
      - serious
      - Toggle synchronizers are two stages longer than the forwarded reset's, which is launched no later and blocks the
        edge detector.
-     - resets_core, resets_ahb
+     - resets_core, resets_ahb show that accesses around each reset end correctly; the race itself needs unequal
+       synchronizer delays, which zero-delay simulation cannot produce, so the fix rests on the stage counts, which the
+       crossings check of a full sign-off run will judge (not yet run)
    * - R5
      - Idle shows while a symbol waits in a bank for correction, so a kernel write is accepted under it.
      - serious

@@ -1,0 +1,84 @@
+Llandovery-TSC implementation
+=============================
+
+The block is implemented flat with Yosys and OpenROAD on the ASAP7 platform. The flow is a small Tcl library in
+flow/scripts driven by flow/flow.mk, one script for each stage, each saving a database in build/flow. A stage reruns when
+the hash of its inputs changes. This document derives the floorplan, power grid and clocking and gives the settings that
+are not the tools' defaults.
+
+Synthesis
+---------
+
+The RTL is read by Yosys's slang front end and flattened. Adders are mapped to Kogge-Stone carry trees before ABC, because
+ABC left them as ripple chains of 20 to 28 majority gates (about 650 ps for 28 bits at SS). ABC maps for delay with the
+SS libraries of all three threshold flavours; LVT comes first, so flops and ties are LVT. DFFHQx4 is not used, because it
+has no scan twin. The SLVT share is reported at synthesis and checked against the specification's 35%.
+
+At the first synthesis, with three kernel taps, the design had 118,667 cells and 14,700 um2 of standard cells, more than
+twice the planned 50,000 cells. KERNEL_TAPS was set to 2, the value nearest the plan (run r02: 96,284 cells). The size
+comes mainly from the leakage corrector's and rotator's multipliers and from the pilot tracker, each of which is well above
+its planning estimate; the cells are pipeline registers and carry-save rows that the 1,125 MHz clock needs.
+
+Floorplan
+---------
+
+The core is sized at the floorplan from the synthesized area: standard cells plus macros over 53% utilization, at an
+aspect ratio of 1.6 with the long edges north and south, but never smaller than the planned 274 x 171 um. A margin of
+2.16 um surrounds it. Utilization is counted as the sign-off tools count it, cells and macros over the core area.
+
+The macros are placed by query, by master and instance name, in the plan's arrangement:
+
+* Bank 0 (the symbol buffer's first eight SRAMs) along the south edge and bank 1 along the north edge, from x = 38 um, as
+  four facing pairs each: the left SRAM mirrored (MY) so that its pins face east, a 12 um channel, the right SRAM in R0
+  with its pins facing west, and 2 um between pairs. SRAM index 0 to 7 runs west to east.
+* The two kernel tables as a facing pair in the north-east corner.
+* The pilot reference SRAM at the west end of the centre band, mirrored so that its pins face the pilot tracker.
+
+Each channel holds a soft placement blockage 2 um in from each macro, so that only pin wiring, hold buffers and repair
+buffers sit there. Macros keep a 2 um halo, lie on the placement sites and the manufacturing grid, and are fixed.
+
+Pins follow the data flow. Each lane's clock, reset, valid and data sit on its own quarter of the west edge, lane 0 at
+the north. The equalizer port sits on the east edge below the kernel tables, the AHB port and hclk on the north edge
+around its middle, and core_clk, core_rst_n and the scan ports on the south edge around its middle. Pins are on M4 (east
+and west) and M5 (north and south).
+
+Power grid
+----------
+
+VDD and VSS run on M1 rails, with M2 straps on the rails, M5 straps at 5.4 um pitch, M6 straps under M8 straps of the same
+net at 7.2 um pitch joined by stacked vias, and M9 straps at 10.8 um pitch. M8 and M9 carry power only and continue the
+chip's grid. The SRAMs' supply pins on M4 are reached by the M5 straps through a macro grid. Via arrays between M6 and M8
+and between M8 and M9 use cut pitches that keep the via spacing rules.
+
+Every third M7 track across the block is reserved for chip nets that pass over it. A routing obstruction of one wire width
+sits on each of those tracks; it is added after the grid is built, because pdngen otherwise drops the M6 to M8 via stacks
+that would land on one.
+
+For drop analysis the block is fed at the chip's bumps, VDD and VSS each at 50 um pitch with VSS offset by half a pitch,
+each bump modelled as points on its net's M9 straps under a 16 um pad. The pdn stage writes these points for the current
+outline, and signoff/tsc.toml names them. Drop analysis has not been run yet.
+
+Scan
+----
+
+Every flop becomes a scan flop (SDFH of the same drive) at the floorplan, with its scan enable on scan_en. After global
+placement the flops are stitched by location into 24 chains, each within one clock domain and at most 640 flops long:
+14 in core_clk, one in hclk and two or three in each lane clock. No chain ends on a synchronizer's first stage. The
+clock gates' test enables are on scan_en in the RTL.
+
+Placement and timing
+--------------------
+
+Timing is taken at SS (0.63 V, 100 C) with 5% derate early and late on cells and nets, 10% on the SRAMs (typical view
+only), and the specification's uncertainties. Electrical repair and setup repair follow global placement. The setup
+repair works on the worst path for at most 20 passes, because a repair of every failing endpoint did not finish one pass
+in 15 minutes at the first placement's slack. The constraints are in constraints/tsc_func.sdc and constraints/tsc_shift.sdc,
+arranged by clock and interface, with the reason for each exception beside it.
+
+Clock trees
+-----------
+
+The plan for the trees is unchanged from the specification: core_clk from the centre with LVT buffers and a non-default
+rule on the trunk, the SRAM clock pins joined to the register tree after clock tree synthesis, each lane tree inside its
+west strip section and the hclk tree inside the register port. The clock tree stage is written and has not yet been run
+on this design.

@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something. Stage is the last stage the run reached. Timing is setup at SS (0.63 V,
+100 C) with 5% OCV and the specification's uncertainties, ideal clocks before clock tree synthesis. Area is standard-cell
+area without the 14,396 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 12 12 10 10 10 12
+
+   * - Run
+     - Stage
+     - WNS core_clk (ps)
+     - TNS core_clk (ps)
+     - Other clocks
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - synthesis, KERNEL_TAPS 3
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 14,700
+   * - r02
+     - synthesis, KERNEL_TAPS 2
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 12,519
+   * - r03
+     - global placement
+     - -677.6
+     - -397,980
+     - -249 hclk, -191 rx
+     - not run
+     - not run
+     - not run
+     - 13,448
+   * - r04
+     - detailed placement with repair
+     - -440.2
+     - -217,281
+     - met
+     - not run
+     - not run
+     - not run
+     - 13,751
+   * - r05
+     - detailed placement with repair
+     - -19.5
+     - -80.6
+     - met
+     - SRAM inputs -8.7 at FF (ideal clocks)
+     - not run
+     - not run
+     - 12,568
+
+Records: r01 and r02 in r01_r02_synthesis.rst, r03 and r04 in r03_r04_first_placement.rst, r05 in r05_place/record.rst.
