@@ -59,6 +59,8 @@ OUTPUT_END = PERIOD + 512
 AHB_WORDS = 14
 AHB_WORDS_LOW = 9
 
+
+
 GOLDEN = 0x9E3779B97F4A7C15
 
 
@@ -632,7 +634,7 @@ def run_window():
 
 
 def run_pilots():
-    case = Case("pilots", "prng", 404, figures=("latency",))
+    case = Case("pilots", "prng", 404, figures=("latency",), limit_us=160)
     epsilon = 0.6 * 2 ** -13
     channel = Channel(14, epsilon, 0.08, fading=0.9)
     single = np.zeros(model.PILOTS)
@@ -640,10 +642,23 @@ def run_pilots():
     # a tent of pilot phase, rising 0.45 turn a pilot to the middle and falling back, drives the intercept far past its
     # limit: positive for symbol 8 and negative for symbol 9, which returns to plain pilots
     tent = np.minimum(np.arange(model.PILOTS), model.PILOTS - 1 - np.arange(model.PILOTS)) * 0.45
-    # a gentler tent in symbol 5 keeps the intercept near 3.8 turns, large but inside its limit
-    scales = {3: single, 5: np.exp(2j * np.pi * tent * 0.06 / 0.45), 6: np.zeros(model.PILOTS),
-              8: np.exp(2j * np.pi * tent)}
+    scales = {3: single, 6: np.zeros(model.PILOTS), 8: np.exp(2j * np.pi * tent)}
     realistic_stream(case, channel, 0x0042, [3000] * 10, pilot_scales=scales)
+
+    # symbol 10 is 1,000 counts on, so the negative limit of symbol 9 is added 999 times to the phase; symbol 11
+    # turns the boosted last pilot by 0.03 turn, which sets bits 11:9 of its angle, with a negative weight Ca from the
+    # lower pilots alone, and symbol 12 keeps only pilots 100 and
+    # 101, so the intercept divisor is 1 and the dividend's last bit moves the intercept by 128
+    boosted = np.ones(model.PILOTS, dtype=complex)
+    boosted[254:] = 4.0
+    turned = boosted.copy()
+    turned[128:254] = 0.0
+    turned[255] *= np.exp(2j * np.pi * 0.03)
+    pair = np.zeros(model.PILOTS)
+    pair[100:102] = 1.0
+    for s, (count, scale) in enumerate([(0x0042 + 1009, boosted), (0x0042 + 1010, turned), (0x0042 + 1011, pair)], 10):
+        channel.advance(3000)
+        case.add_symbol(count, 3000, case.prng_words(s, channel.pilots(scale)))
     prepare(case, [random_kernel(case.rng, i) for i in range(256)], 2 ** 15 * 1.05, threshold=600)
     case.start_lanes()
     case.at(4, 100)
@@ -651,7 +666,7 @@ def run_pilots():
     case.read_register(RATE)
     case.at(7, 100)
     case.read_register(SKIP_COUNT)
-    case.at(10, 560)
+    case.at(13, 560)
     case.read_register(SKIP_COUNT)
     case.read_register(RATE)
     case.read_register(THRESHOLD)
@@ -664,6 +679,8 @@ def run_pilots():
     assert sums == [1, 1, 0, 0], sums
     partial = model.pilot_sums(model.pilots_of(case.symbols[2]["words"]), model.pilots_of(case.symbols[1]["words"]), 0, 600)[0]
     assert 100 < partial < 256, partial
+    pair_sums = model.pilot_sums(model.pilots_of(case.symbols[12]["words"]), model.pilots_of(case.symbols[11]["words"]), 0, 600)
+    assert pair_sums[0] == 2, pair_sums
     return case
 
 

@@ -32,7 +32,7 @@ items are listed below and in signoff/pending.
 | Skew and insertion per domain | 80 ps and 350 ps | not measured (no clock tree yet) | |
 | Gray pointer buses | 600 ps launch to first stage, 100 ps spread | 600 ps bound in the constraints; not measured after routing | |
 | Static IR drop | 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS | function checks pass but mutants (24 of 30); the rest not run | CI |
+| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass (mutants 27 of 30 and 19 of 20); the rest not run | CI |
 
 The figures rest on the SRAMs' typical-only Liberty views with a 10% derate, so every timing figure through an SRAM is an
 estimate.
@@ -57,9 +57,10 @@ build/ is a work folder; each stage saves its database there and reruns only whe
 
 ## Open items
 
-- Mutants: 24 of 30 caught against the 85% bar (listed in signoff/pending). Two survivors sit in deskew's byte-wise count
-  compare, whose effect the 24-cycle alignment timeout hides in every case found so far; three in the intercept's divider,
-  select and Booth rows are not reached by any run yet; bit 25 of the slope quotient is never set by a slope below 2^23.
+- Three mutants survive within the bars (27 of 30 caught, 19 of 20 in control logic). Two sit in deskew's byte-wise count
+  compare, whose effect the 24-cycle alignment timeout hides in every case found so far. The third, bit 14 of the
+  16-bit abort counter, needs 16,384 aborts. Bit 25 of the slope quotient was a survivor until the pilots run grew, and it
+  can never be set: the fitted slope stays below 2^23 for any input, so that mutant changes no output.
 - The clock tree, routing, GDS and the full `signoff run` in both modes have not been run, so hold (SRAM inputs miss by
   up to 8.7 ps at FF with ideal clocks), skew and insertion per domain, the Gray bus report, static IR drop, DRC and LVS
   are not measured.
