@@ -14,7 +14,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 **Status: not signed off.** The RTL and the testbench are complete and pass, and the layout has been placed at the
 specification's clock within the setup target. Clock trees, routing, GDS and the full sign-off have not been run. Open
-items are listed below and in signoff/pending.
+items are listed below.
 
 ## Targets and results
 
