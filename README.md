@@ -13,7 +13,8 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 [doc/design_review.rst](doc/design_review.rst), and the runs in [runs/runs.rst](runs/runs.rst).
 
 **Status: not signed off.** The RTL and the testbench are complete and pass, and the layout has been placed at the
-specification's clock within the setup target. Clock trees, routing, GDS and the full sign-off have not been run. Open
+specification's clock within the setup target. One first clock-tree run has been made (r06); routing, GDS and the
+full sign-off have not been run. Open
 items are listed below.
 
 ## Targets and results
@@ -28,7 +29,7 @@ items are listed below.
 | SLVT share | at most 35% of cells | 14.0% placed | r05 |
 | Utilization | 53% at the floorplan | 53.0% at the floorplan, 53.6% placed | r05 |
 | Scan | 24 chains, one domain each, at most 640 flops | 24 chains, longest 612 | r05 |
-| Hold at SS and FF | no violation | not repaired yet (SRAM inputs -8.7 ps at FF, ideal clocks) | r05 |
+| Hold at SS and FF | no violation | met after the first clock tree, 7,523 hold buffers; setup then -47.4 ps | r06 |
 | Skew and insertion per domain | 80 ps and 350 ps | not measured (no clock tree yet) | |
 | Gray pointer buses | 600 ps launch to first stage, 100 ps spread | 600 ps bound in the constraints; not measured after routing | |
 | Static IR drop | 3% per rail | not run | |
@@ -61,8 +62,8 @@ build/ is a work folder; each stage saves its database there and reruns only whe
   compare, whose effect the 24-cycle alignment timeout hides in every case found so far. The third, bit 14 of the
   16-bit abort counter, needs 16,384 aborts. Bit 25 of the slope quotient was a survivor until the pilots run grew, and it
   can never be set: the fitted slope stays below 2^23 for any input, so that mutant changes no output.
-- The clock tree, routing, GDS and the full `signoff run` in both modes have not been run, so hold (SRAM inputs miss by
-  up to 8.7 ps at FF with ideal clocks), skew and insertion per domain, the Gray bus report, static IR drop, DRC and LVS
+- Routing, GDS and the full `signoff run` in both modes have not been run, and the first clock tree (r06) is 47.4 ps
+  short on core_clk with propagated clocks, so skew and insertion per domain, the Gray bus report, static IR drop, DRC and LVS
   are not measured.
 - The cell count is 78,330 placed against a plan of about 50,000. The leakage corrector, rotator and pilot tracker are each
   well above their estimates; the pipeline registers and carry-save rows that the clock needs account for most of it.
