@@ -48,13 +48,20 @@ module tsc_output_queue (
   logic             stored_any;
   logic [63:0]      next_data;
   logic             next_valid;
-  logic             load;
+  logic             accept;
   logic             fetch;
   logic [63:0]      read_word;
 
   assign stored_any = stored != 6'd0;
-  assign load = next_valid & (~eq_valid | eq_ready);
-  assign fetch = stored_any & (~next_valid | load);
+  // The prefetch register hands its word on whenever the skid register is free, which is a
+  // registered condition, so eq_ready reaches only the east and skid registers.
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        drain;
+
+  assign accept = next_valid & ~skid_valid;
+  assign drain = ~eq_valid | eq_ready;
+  assign fetch = stored_any & (~next_valid | accept);
 
   always_comb begin
     read_word = '0;
@@ -63,7 +70,7 @@ module tsc_output_queue (
     end
   end
 
-  // Both count updates are formed ahead and picked by fetch, because eq_ready arrives late in the cycle.
+  // both count updates formed ahead, picked by fetch
   logic [5:0] stored_kept;
   logic [5:0] stored_fetched;
 
@@ -84,7 +91,7 @@ module tsc_output_queue (
       if (fetch) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      next_valid <= fetch | next_valid & ~load;
+      next_valid <= fetch | next_valid & ~accept;
     end
   end
 
@@ -94,20 +101,34 @@ module tsc_output_queue (
     end
   end
 
-  // east register; eq_valid leaves reset one cycle ahead of the rest of the core
+  // east and skid registers; eq_valid leaves reset one cycle ahead of the rest of the core
   always_ff @(posedge core_clk) begin
     if (core_rst_early | core_rst) begin
       eq_valid <= 1'b0;
-    end else if (load) begin
-      eq_valid <= 1'b1;
-    end else if (eq_ready) begin
-      eq_valid <= 1'b0;
+    end else if (drain) begin
+      eq_valid <= skid_valid | accept;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (load) begin
-      eq_data <= next_data;
+    if (core_rst) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= ~drain;
+    end else begin
+      skid_valid <= accept & ~drain;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      skid_data <= next_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (drain) begin
+      eq_data <= skid_valid ? skid_data : next_data;
     end
   end
 
@@ -131,6 +152,6 @@ module tsc_output_queue (
     end
   end
 
-  assign empty = credits == 6'(DEPTH) & ~next_valid & ~eq_valid;
+  assign empty = credits == 6'(DEPTH) & ~next_valid & ~skid_valid & ~eq_valid;
 
 endmodule
