@@ -40,11 +40,11 @@ SYNTH_SETTINGS := $(VT_LIST) $(SYNTH_DONT_USE) $(ABC_PERIOD_PS) $(ABC_SCRIPT)
 FLOORPLAN_SETTINGS := $(VT_LIST) $(CORE_UTIL) $(CORE_ASPECT) $(CORE_MIN_WIDTH) $(CORE_MIN_HEIGHT)
 PLACE_SETTINGS := $(PLACE_DENSITY) $(GPL_ARGS) $(REPAIR_PASSES)
 
-# A stage reruns when the hash of its inputs changes. The stamp file is rewritten only then,
-# so make sees a new date only for new content.
+# A stage reruns when the hash of its inputs changes, contents only, so that a build folder
+# can move. The stamp file is rewritten only then, so make sees a new date only for new content.
 define hash_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -60,7 +60,7 @@ define openroad_stage
 	  if [ $$status -ne 0 ]; then tail -n 5 $(FLOW_BUILD)/logs/$(1).log; rm -f $@; exit 1; fi
 endef
 
-.PHONY: synth floorplan pdn global-place place cts route gds place-check check-floorplan check-floorplan-broken floorplan-fault FORCE
+.PHONY: synth floorplan pdn global-place place cts global-route route gds place-check check-floorplan check-floorplan-broken floorplan-fault FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -69,6 +69,7 @@ pdn: $(FLOW_BUILD)/pdn.odb
 global-place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+global-route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
 gds: $(FLOW_BUILD)/tsc.gds
 
@@ -112,11 +113,17 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call openroad_stage,cts)
 
-$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.odb FORCE
-	$(call hash_stamp,$(FLOW_BUILD)/cts.stamp $(FLOW_SCRIPTS)/route.tcl,)
+$(FLOW_BUILD)/global_route.stamp: $(FLOW_BUILD)/cts.odb FORCE
+	$(call hash_stamp,$(FLOW_BUILD)/cts.stamp $(FLOW_SCRIPTS)/global_route.tcl,$(REPAIR_PASSES))
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp
+	$(call openroad_stage,global_route)
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/global_route.odb FORCE
+	$(call hash_stamp,$(FLOW_BUILD)/global_route.stamp $(FLOW_SCRIPTS)/detail_route.tcl,)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
-	$(call openroad_stage,route)
+	$(call openroad_stage,detail_route)
 
 $(FLOW_BUILD)/tsc.gds: $(FLOW_BUILD)/route.odb
 	$(call openroad_stage,final)

@@ -171,8 +171,9 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle - 30.0}] [e
   -pin_names {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$middle - 30.0}] [expr {$middle + 30.0}]] \
   -pin_names {core_rst_n scan_en scan_in* scan_out*}
-place_pin -pin_name hclk -layer M5 -location [list [expr {$middle - 32.0}] $die_height] -pin_size {0.024 0.5}
-place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5}
+place_pin -pin_name hclk -layer M5 -location [list [expr {$middle - 32.0}] $die_height] -pin_size {0.024 0.5} \
+  -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 

@@ -32,8 +32,12 @@ foreach {corner tag} {slow SS fast FF} {
   }
 }
 
+# The flow times the shift paths too. With scan_en left free, every scan input gets hold repair
+# and the enable net is buffered. The chain outputs are timed in the shift mode's sign-off.
 proc read_constraints {} {
   read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -to [get_ports scan_out*]
 }
 
 proc set_flow_rc {} {

@@ -1,0 +1,20 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+load_stage global_route
+source $::env(FLOW_SCRIPTS)/report.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Decap and filler go in before routing, so that the router sees their shapes. Added after it
+# they can break spacing to wires.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+
+# extraction drops the router's patches, so the database is written first
+save_stage route
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage route
