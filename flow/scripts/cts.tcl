@@ -13,17 +13,20 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# the tree builder's own rule doubles the spacing on the trunk
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -apply_ndr root_only
+# SLVT buffers: with LVT ones the register tree reached 373 ps at SS (r06). The tree builder's
+# own rule doubles the spacing on the trunk.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -apply_ndr root_only
 
-# each SRAM joins the leaf net whose buffer lies nearest
+# Each SRAM joins the nearest leaf net of its own domain's register tree. Leaf nets of other
+# domains and of gated branches lie close by too, so the name must match.
 foreach {iterm root_net} $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
+  set leaf_pattern "clknet_leaf_*_[$root_net getName]_regs"
   foreach net [$block getNets] {
-    if {![string match clknet* [$net getName]]} continue
+    if {![string match $leaf_pattern [$net getName]]} continue
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [[$driver getInst] getLocation] bx by
@@ -34,7 +37,11 @@ foreach {iterm root_net} $sram_clocks {
       }
     }
   }
-  if {$best eq ""} { set best $root_net }
+  if {$best eq ""} {
+    error "no leaf net of [$root_net getName] for [[$iterm getInst] getName]"
+  }
+  puts [format "sram clock: %s on %s, buffer %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   $iterm connect $best
 }
 
