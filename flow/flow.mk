@@ -60,7 +60,7 @@ define openroad_stage
 	  if [ $$status -ne 0 ]; then tail -n 5 $(FLOW_BUILD)/logs/$(1).log; rm -f $@; exit 1; fi
 endef
 
-.PHONY: synth floorplan pdn global-place place cts global-route route gds place-check check-floorplan check-floorplan-broken floorplan-fault FORCE
+.PHONY: synth floorplan pdn global-place place cts global-route route eco gds place-check check-floorplan check-floorplan-broken floorplan-fault FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -71,6 +71,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 global-route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 gds: $(FLOW_BUILD)/tsc.gds
 
 $(FLOW_BUILD)/synth.stamp: FORCE
@@ -125,7 +126,17 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/global_route.odb FORCE
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(call openroad_stage,detail_route)
 
-$(FLOW_BUILD)/tsc.gds: $(FLOW_BUILD)/route.odb
+# the ECO round repairs what extraction shows on the routed database
+$(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb
+	$(call openroad_stage,extract)
+
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.spef FORCE
+	$(call hash_stamp,$(FLOW_BUILD)/route.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl,$(REPAIR_PASSES))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
+	$(call openroad_stage,eco)
+
+$(FLOW_BUILD)/tsc.gds: $(FLOW_BUILD)/eco.odb
 	$(call openroad_stage,final)
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/tsc.gds
 

@@ -1,5 +1,5 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
-load_stage route
+load_stage eco
 write_def $build/final.def
 write_verilog $build/final.v
 save_stage final
