@@ -73,7 +73,15 @@ area without the 14,396 um2 of macros.
      - not run
      - not run
      - 13,695
+   * - r07
+     - global route of r06, stopped during repair
+     - -42.3
+     - -4,742
+     - met
+     - not measured
+     - 0
+     - not run
+     - 13,695
 
-Records: r01 and r02 in r01_r02_synthesis.rst, r03 and r04 in r03_r04_first_placement.rst, r05 in r05_place/record.rst. r06 is the clock tree stage run on r05's database (flow commit 3ee7eda,
-`make cts`, 6 threads) and has no record yet: 89,291 cells, 55.8% utilization, propagated clocks; its skew and
-insertion per domain were not measured.
+Records: r01 and r02 in r01_r02_synthesis.rst, r03 and r04 in r03_r04_first_placement.rst, r05 in r05_place/record.rst,
+r06 and r07 in r06_r07_clock_tree.rst.
