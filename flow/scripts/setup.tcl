@@ -33,16 +33,16 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 # The flow times the shift paths too. With scan_en left free, every scan input gets hold repair
-# and the enable net is buffered. The enable is timed for setup only, from each clock's edge at
-# its port, so that its tree fits in one cycle. The chain outputs are timed in the shift mode's
-# sign-off.
+# and the enable net is buffered. The enable and the chain outputs are timed for setup only,
+# against core_clk's edge at its port, so that the enable's tree fits in one cycle. Shift timing
+# itself is judged by the shift mode's sign-off.
 proc read_constraints {} {
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
   foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
     set_input_delay -max 0 -clock $clock -add_delay [get_ports scan_en]
   }
-  set_false_path -to [get_ports scan_out*]
+  set_output_delay -max 0 -clock core_clk [get_ports scan_out*]
 }
 
 proc set_flow_rc {} {
