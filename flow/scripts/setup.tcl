@@ -33,15 +33,15 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 # The flow times the shift paths too. With scan_en left free, every scan input gets hold repair
-# and the enable net is buffered. The enable and the chain outputs are timed for setup only,
-# against core_clk's edge at its port, so that the enable's tree fits in one cycle. Shift timing
-# itself is judged by the shift mode's sign-off.
+# and the enable net is buffered. The enable and the chain outputs are timed for setup only.
+# Shift mode gives the enable 7 ns after its 3 ns input delay at 100 MHz, and in functional
+# mode it is constant, so its tree is held to 6 ns. Shift timing itself is judged by the shift
+# mode's sign-off.
 proc read_constraints {} {
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
-  foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
-    set_input_delay -max 0 -clock $clock -add_delay [get_ports scan_en]
-  }
+  set_input_delay -max 0 -clock core_clk [get_ports scan_en]
+  set_max_delay 6000 -from [get_ports scan_en]
   set_output_delay -max 0 -clock core_clk [get_ports scan_out*]
 }
 
