@@ -27,6 +27,15 @@ step function signoff run signoff/tsc.toml --only lock,design,bench,coverage,mut
 # rules, on the placed design and on a copy with one macro flipped, which must fail
 step place make place-check THREADS="$THREADS"
 
+# four-state reset simulation, and the same bench on a copy whose eq_valid has no reset
+step reset-x make reset-x reset-x-fault
+
+# scan flush through every chain of the placed netlist, and on a copy with two chains crossed
+step scan-flush make scan-flush scan-flush-fault CHECK_ODB=build/flow/global_place.odb
+
+# SLVT share and utilization, and on a copy pushed over the SLVT limit
+step cells make cell-report cell-report-fault CHECK_ODB=build/flow/global_place.odb
+
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${names[*]}"
 fi
