@@ -18,8 +18,14 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -apply_ndr root_only
 
-# Each SRAM joins the nearest leaf net of its own domain's register tree. Leaf nets of other
-# domains and of gated branches lie close by too, so the name must match.
+# Each SRAM gets a buffer of its own beside its clock pin. The buffer is fed from the net that
+# drives the nearest leaf buffer of the SRAM's own register tree, so it stands as a sibling of
+# that leaf. Joined to a leaf net directly, SRAMs 40 to 50 um from the nearest leaf buffer were
+# clocked up to 45 ps after the latest flop. Leaf nets of other domains and of gated branches lie
+# close by too, so the name must match.
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
 foreach {iterm root_net} $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -31,19 +37,33 @@ foreach {iterm root_net} $sram_clocks {
       if {![$driver isOutputSignal]} continue
       lassign [[$driver getInst] getLocation] bx by
       set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$distance < $best_distance && [llength [$net getITerms]] > 2} {
-        set best $net
+      if {$distance < $best_distance} {
+        set best [$driver getInst]
         set best_distance $distance
       }
     }
   }
   if {$best eq ""} {
-    error "no leaf net of [$root_net getName] for [[$iterm getInst] getName]"
+    error "no leaf buffer of [$root_net getName] for [[$iterm getInst] getName]"
   }
-  puts [format "sram clock: %s on %s, buffer %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-  $iterm connect $best
+  set feed [[$best findITerm A] getNet]
+
+  # the buffer sits outside the 2 um halo, on the side where the pins are
+  set macro [$iterm getInst]
+  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  $buffer setLocation [expr {round($x + $side * 3.0 * $dbu)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "sram clock: %s from %s, leaf buffer %.1f um away" [$macro getName] [$feed getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr index
 }
+global_connect
 
 set ::clock_tree_built 1
 read_constraints
