@@ -121,7 +121,7 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp
 	$(call openroad_stage,global_route)
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/global_route.odb FORCE
-	$(call hash_stamp,$(FLOW_BUILD)/global_route.stamp $(FLOW_SCRIPTS)/detail_route.tcl,)
+	$(call hash_stamp,$(FLOW_BUILD)/global_route.stamp $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/fill.tcl,)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(call openroad_stage,detail_route)
@@ -131,7 +131,7 @@ $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb
 	$(call openroad_stage,extract)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.spef FORCE
-	$(call hash_stamp,$(FLOW_BUILD)/route.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl,$(REPAIR_PASSES))
+	$(call hash_stamp,$(FLOW_BUILD)/route.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/fill.tcl,$(REPAIR_PASSES))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call openroad_stage,eco)

@@ -7,8 +7,7 @@ set_propagated_clock [all_clocks]
 
 # Decap and filler go in before routing, so that the router sees their shapes. Added after it
 # they can break spacing to wires.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
+source $::env(FLOW_SCRIPTS)/fill.tcl
 check_placement -verbose
 
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \

@@ -35,8 +35,7 @@ foreach inst [$block getInsts] {
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
+source $::env(FLOW_SCRIPTS)/fill.tcl
 
 # every net on a new, resized or moved cell is routed again
 set touched {}
