@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/fill.tcl
 check_placement -verbose
 
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # extraction drops the router's patches, so the database is written first

@@ -56,7 +56,7 @@ foreach net [dict values $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 
 check_placement -verbose
 save_stage eco
