@@ -71,7 +71,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 global-route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
-eco: $(FLOW_BUILD)/eco.odb
+eco: $(FLOW_BUILD)/eco_shift.odb
 gds: $(FLOW_BUILD)/tsc.gds
 
 $(FLOW_BUILD)/synth.stamp: FORCE
@@ -126,17 +126,29 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/global_route.odb FORCE
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(call openroad_stage,detail_route)
 
-# the ECO round repairs what extraction shows on the routed database
+# Two ECO rounds on the routed database, each on parasitics extracted in a session of its own:
+# functional setup and hold, then electrical limits and shift-mode hold.
+$(FLOW_BUILD)/route.spef: export EXTRACT_STAGE := route
 $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb
 	$(call openroad_stage,extract)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.spef FORCE
-	$(call hash_stamp,$(FLOW_BUILD)/route.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/fill.tcl,$(REPAIR_PASSES))
+	$(call hash_stamp,$(FLOW_BUILD)/route.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/fill.tcl,$(REPAIR_PASSES))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call openroad_stage,eco)
 
-$(FLOW_BUILD)/tsc.gds: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/eco.spef: export EXTRACT_STAGE := eco
+$(FLOW_BUILD)/eco.spef: $(FLOW_BUILD)/eco.odb
+	$(call openroad_stage,extract)
+
+$(FLOW_BUILD)/eco_shift.stamp: $(FLOW_BUILD)/eco.spef FORCE
+	$(call hash_stamp,$(FLOW_BUILD)/eco.stamp $(SDC_SHIFT) $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/fill.tcl,)
+
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.stamp
+	$(call openroad_stage,eco_shift)
+
+$(FLOW_BUILD)/tsc.gds: $(FLOW_BUILD)/eco_shift.odb
 	$(call openroad_stage,final)
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/tsc.gds
 
