@@ -78,7 +78,86 @@ arranged by clock and interface, with the reason for each exception beside it.
 Clock trees
 -----------
 
-The plan for the trees is unchanged from the specification: core_clk from the centre with LVT buffers and a non-default
-rule on the trunk, the SRAM clock pins joined to the register tree after clock tree synthesis, each lane tree inside its
-west strip section and the hclk tree inside the register port. The clock tree stage is written and has not yet been run
-on this design.
+Each functional clock gets its own tree from its port, built by OpenROAD's tree builder with sink clustering from SLVT
+buffers (BUFx4, BUFx8 and BUFx12, with a BUFx16f root). LVT buffers gave 317 to 373 ps at the core_clk flops in r06,
+above the specification's 350 ps insertion limit. The builder's own non-default rule doubles the spacing on the root
+nets. Clock wires are estimated on M5 and M6, whose resistance is well below the platform's average.
+
+The builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops. Their clock pins are
+therefore taken off the clock net before the tree is built and each is joined afterwards to the nearest leaf net of its
+own domain's register tree. Only leaf nets named after that tree qualify, because leaf nets of other domains and of gated
+branches lie close by, and the stage stops if none is found. The clock gates are balanced by the builder as sinks of
+their own.
+
+After the tree the constraints are read again with the tree marked as built, so that the port budgets count from the
+mean clock arrival at the registers, and setup and hold are repaired at SS and FF together with 10 ps of hold margin.
+
+Routing
+-------
+
+Signals and clocks route on M2 to M7, with M1 used for pin access only. Global routing derates M2 by 50%, M3 by 30% and
+M4 to M7 by 20%; the reserved M7 tracks are obstructions. Timing is repaired with global-route parasitics before the
+database is saved, and detailed routing starts from that database. Decap and filler cells go in before detailed routing,
+so that the router sees them. The database is written before extraction, because extraction drops the router's patches.
+
+ECO rounds
+----------
+
+The routed database is extracted in a session of its own (the kit has one rule set, used at both corners), because
+extraction drops the router's patches. Each ECO round reads that SPEF, removes the fillers, repairs, places only the new
+and resized cells with every other cell locked, places filler again, destroys the wiring of every net on a new, resized
+or moved cell and routes those nets again. The first round (eco.tcl) repairs setup and hold with the functional
+constraints. The second (eco_shift.tcl), on a fresh extraction, repairs slew and capacitance and then hold with the shift
+constraints alone. In shift mode every clock port carries the test clock, so the paths between functional domains, which
+have no hold check in functional mode, meet clock trees of different insertion and need hold buffers. final.tcl writes
+the hand-off database, DEF and netlist from the second round's database, and gds.py streams the GDS with the cells'
+layouts in place of their abstracts.
+
+Flow constraints
+----------------
+
+The flow reads the functional constraints with two changes, both in setup.tcl. scan_en is left free rather than held
+at 0, so that the scan inputs get hold repair and the enable's 13,900 loads are buffered. The enable is held to 6 ns from
+core_clk's edge, its budget in shift mode at 100 MHz after the tester's 3 ns, and the chain outputs are timed for setup
+against core_clk. Sign-off reads the committed constraints of each mode unchanged.
+
+Checks of the project's own
+---------------------------
+
+The sign-off command judges timing, layout, power and function. The scripts below measure what it does not. Each has a
+fault target that builds a bad copy and passes only if the check fails on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Bad copy
+   * - ``clock-report``
+     - skew and insertion of every functional domain at SS and FF (80 ps, 350 ps), counted from the clock edge at the
+       port's stand-in driver over every flop and SRAM clock pin, and each SRAM on its own ungated register tree
+     - the rx_clk0 leaf buffer with the most sinks swapped for a delay cell
+   * - ``gray-report``
+     - the eight pointer buses at SS: clock pin of the launching register to the first synchronizer stage's D pin for
+       every bit (600 ps), and the spread over each bus's bits (100 ps)
+     - four delay cells ahead of one bit of lane 0's write pointer
+   * - ``cell-report``
+     - the SLVT share of standard cells (35%) and utilization
+     - cells swapped to SLVT until 40% are
+   * - ``check-floorplan``
+     - utilization at the floorplan, macro orientation, grid, halo and place, pin edges and layers, routing layers,
+       the reserved M7 tracks, and the scan chains (domain, length, last stage)
+     - one macro flipped
+   * - ``scan-flush``
+     - a pseudo-random stream through all 24 chains of a netlist from the database, in Icarus with the kit's cell
+       models, each chain's length and inversion traced from the database
+     - two chains exchange one scan input
+   * - ``reset-x``
+     - a four-state simulation in Icarus from X with every reset at its minimum length, then no X or Z on eq_valid,
+       hreadyout or hresp, and a defined read of every register; also on a netlist (``reset-x-netlist``)
+     - eq_valid without its reset
+
+Icarus cannot elaborate assignments of whole unpacked arrays (in the pilot product, rotator and corrector), so the reset
+bench simulates the RTL after elaboration by Yosys, whose multiplexers pass X on as the conditional operator does. The
+kit's cell models cover RVT only, so LVT and SLVT cells are simulated with the RVT model of the same function. Both
+simulations have zero delay.

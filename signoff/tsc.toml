@@ -1,10 +1,16 @@
 include = "signoff/tsc.limits.toml"
 design = "design.json"
+# a flat block of 90,000 cells: the tools get four times their usual time
+patience = 4
+
+# the flow's build folder; another one by -D flow=...
+[vars]
+flow = "flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/tsc.gds"
+synth = "build/$flow/synth.v"
+odb = "build/$flow/final.odb"
+gds = "build/$flow/tsc.gds"
 
 [[mode]]
 name = "func"
@@ -32,6 +38,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and the chains are stitched by placement after global placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ, and the register port treats both transfers alike"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane*.u_lane.write_gray*", "g_lane*.u_lane.write_bin[4]*"]
@@ -56,14 +67,15 @@ reason = "lane overflow event as a toggle, cleared at both ends by either reset"
 
 [[crossing]]
 scheme = "reset"
-from = ["g_lane*.u_lane.rx_reset_q*", "core_rst*", "u_ahb_regs.bus_reset_q*"]
+from = ["g_lane*.u_lane.rx_reset_q*", "core_rst", "u_ahb_regs.bus_reset_q*"]
 modes = ["func"]
 reason = "forwarded resets: each lane reset and hresetn into the core domain, the core reset into every lane and the register port"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.request_toggle*", "u_ahb_regs.ack_toggle*", "u_ahb_regs.core_ready*"]
-reason = "register port request and acknowledge toggles, and the core side's ready after reset"
+gated_by = ["u_ahb_regs.bus_wait", "u_ahb_regs.bus_reset_core"]
+reason = "register port request and acknowledge toggles, and the core side's ready after reset; the request synchronizer is cleared while the handshake waits for the forwarded bus reset"
 
 [[crossing]]
 scheme = "qualified"
