@@ -148,7 +148,11 @@ $(FLOW_BUILD)/eco_shift.stamp: $(FLOW_BUILD)/eco.spef FORCE
 $(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.stamp
 	$(call openroad_stage,eco_shift)
 
-$(FLOW_BUILD)/tsc.gds: $(FLOW_BUILD)/eco_shift.odb
+# the database handed off: eco_shift, or eco to leave the shift round out
+FINAL_STAGE ?= eco_shift
+export FINAL_STAGE
+
+$(FLOW_BUILD)/tsc.gds: $(FLOW_BUILD)/$(FINAL_STAGE).odb
 	$(call openroad_stage,final)
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/tsc.gds
 

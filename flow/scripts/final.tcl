@@ -1,5 +1,5 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
-load_stage eco_shift
+load_stage $::env(FINAL_STAGE)
 write_def $build/final.def
 write_verilog $build/final.v
 save_stage final
