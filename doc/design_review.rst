@@ -79,12 +79,14 @@ First review
      - An 8 um channel cannot hold a pair's registers and the SRAM hold buffers.
      - serious
      - 12 um channels with a partial placement blockage; the pair registers sit at the channel mouth.
-     - placement run (channel density, hold buffer count): not yet run to hold repair
+     - runs r08 and r09: the channels held the SRAM inputs' hold buffers, 7,467 hold buffers in all at the clock tree, and
+       routing had no overflow
    * - B2
      - IR drop over the SRAM rows reaches about 4.7% with one source point per bump.
      - serious
-     - Bumps modelled as points under a 16 um pad; M8 and M9 widened over the rows; M6 under M8 with stacked vias.
-     - signoff ir with the bump sources: not yet run
+     - Bumps modelled as points under a 16 um pad; M6 under M8 with stacked vias. M8 and M9 are not widened over the
+       rows, because the drop stays within the limit without it.
+     - sign-off's ir check with the bump sources: 2.26% in run r09, without widening M8 and M9 over the rows
    * - B3
      - In the north-west corner the pilot SRAM's pins face a lane or a bank macro.
      - minor
@@ -109,7 +111,7 @@ First review
      - The sign-off command's skew and latency figures do not measure each domain.
      - none
      - The project's own script measures skew and insertion per domain.
-     - clock tree run: not yet run
+     - clock report (``make clock-report``) on runs r08 and r09
 
 Second review
 -------------
@@ -147,7 +149,7 @@ Second review
        edge detector.
      - resets_core, resets_ahb show that accesses around each reset end correctly; the race itself needs unequal
        synchronizer delays, which zero-delay simulation cannot produce, so the fix rests on the stage counts, which the
-       crossings check of a full sign-off run will judge (not yet run)
+       crossings check of sign-off judges; it passed on the routed database of run r09
    * - R5
      - Idle shows while a symbol waits in a bank for correction, so a kernel write is accepted under it.
      - serious

@@ -56,7 +56,8 @@ that would land on one.
 
 For drop analysis the block is fed at the chip's bumps, VDD and VSS each at 50 um pitch with VSS offset by half a pitch,
 each bump modelled as points on its net's M9 straps under a 16 um pad. The pdn stage writes these points for the current
-outline, and signoff/tsc.toml names them. Drop analysis has not been run yet.
+outline, keeping only points that lie on a strap, and signoff/tsc.toml names them. The drop at typical is 2.26% in
+run r09, against the specification's 3%.
 
 Scan
 ----
@@ -84,10 +85,12 @@ above the specification's 350 ps insertion limit. The builder's own non-default 
 nets. Clock wires are estimated on M5 and M6, whose resistance is well below the platform's average.
 
 The builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops. Their clock pins are
-therefore taken off the clock net before the tree is built and each is joined afterwards to the nearest leaf net of its
-own domain's register tree. Only leaf nets named after that tree qualify, because leaf nets of other domains and of gated
-branches lie close by, and the stage stops if none is found. The clock gates are balanced by the builder as sinks of
-their own.
+therefore taken off the clock net before the tree is built. Afterwards each SRAM gets a BUFx4 of its own beside its clock
+pin, fed from the input net of the nearest leaf buffer of its own domain's register tree, so that the SRAM is clocked as
+a sibling of that leaf. The north row's clock pins lie 46 to 48 um from the nearest leaf buffer, and joined to a leaf
+net directly they were clocked up to 45 ps after the latest flop (run r08). Only leaf buffers named after the domain's
+register tree qualify, because leaf nets of other domains and of gated branches lie close by, and the stage stops if
+none is found. The clock gates are balanced by the builder as sinks of their own.
 
 After the tree the constraints are read again with the tree marked as built, so that the port budgets count from the
 mean clock arrival at the registers, and setup and hold are repaired at SS and FF together with 10 ps of hold margin.

@@ -83,5 +83,26 @@ area without the 14,396 um2 of macros.
      - not run
      - 13,695
 
+   * - r08
+     - global route (frozen RTL), stopped: SRAM clock skew 114 ps
+     - -51.8
+     - -139.3
+     - met
+     - not measured
+     - 0
+     - not run
+     - 13,989
+   * - r09
+     - detailed route, GDS, full sign-off (no ECO)
+     - -28.0
+     - -58.7
+     - met
+     - -2.3 at FF; shift -107.6
+     - 0
+     - 121 (3 classes), router 0
+     - 13,933
+
 Records: r01 and r02 in r01_r02_synthesis.rst, r03 and r04 in r03_r04_first_placement.rst, r05 in r05_place/record.rst,
-r06 and r07 in r06_r07_clock_tree.rst.
+r06 and r07 in r06_r07_clock_tree.rst, r08 and r09 in r08_r09_routed.rst with r09's picture and report excerpts in
+r09_route/. From r09 on, timing is sign-off's, with extracted parasitics. runs/signoff.csv holds the figures of r09's sign-off
+run, written by `signoff run signoff/tsc.toml --record`, against which the sign-off's record check compares later runs.

@@ -138,10 +138,14 @@ set upper_signal {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getName] in {M8 M9}} { lappend upper_signal [$net getName] }
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] in {M8 M9}} {
+      lappend upper_signal [$net getName]
+      break
     }
   }
 }
@@ -252,6 +256,28 @@ proc port_driver {net} {
   return ""
 }
 
+# the next flop's scan input, through the hold buffers that the repairs put on chain links
+proc next_scan_flop {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] eq "NULL" || [$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+        if {[regexp {^(BUF|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend further $output }
+        }
+      }
+    }
+    set nets $further
+  }
+  return ""
+}
+
 set chain_lengths {}
 set chain_problems {}
 for {set port 0} {$port < 24} {incr port} {
@@ -260,10 +286,7 @@ for {set port 0} {$port < 24} {incr port} {
   set roots {}
   set last ""
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst]; break }
-    }
+    set next [next_scan_flop $net]
     if {$next eq ""} break
     incr length
     set last $next

@@ -85,5 +85,5 @@ reason = "register port data, held from the toggle until its acknowledge and tak
 # Bumps at 50 um pitch for each rail, each a set of points on the M9 straps under its 16 um pad.
 # The pdn stage writes these for the current outline to build/flow/reports/bump_sources.toml.
 [power]
-sources.VDD = [["M9", 18.560, 19.000], ["M9", 18.560, 25.000], ["M9", 18.560, 31.000], ["M9", 29.360, 19.000], ["M9", 29.360, 25.000], ["M9", 29.360, 31.000], ["M9", 18.560, 69.000], ["M9", 18.560, 75.000], ["M9", 18.560, 81.000], ["M9", 29.360, 69.000], ["M9", 29.360, 75.000], ["M9", 29.360, 81.000], ["M9", 18.560, 119.000], ["M9", 18.560, 125.000], ["M9", 18.560, 131.000], ["M9", 29.360, 119.000], ["M9", 29.360, 125.000], ["M9", 29.360, 131.000], ["M9", 18.560, 169.000], ["M9", 18.560, 175.000], ["M9", 18.560, 181.000], ["M9", 29.360, 169.000], ["M9", 29.360, 175.000], ["M9", 29.360, 181.000], ["M9", 72.560, 19.000], ["M9", 72.560, 25.000], ["M9", 72.560, 31.000], ["M9", 72.560, 69.000], ["M9", 72.560, 75.000], ["M9", 72.560, 81.000], ["M9", 72.560, 119.000], ["M9", 72.560, 125.000], ["M9", 72.560, 131.000], ["M9", 72.560, 169.000], ["M9", 72.560, 175.000], ["M9", 72.560, 181.000], ["M9", 126.560, 19.000], ["M9", 126.560, 25.000], ["M9", 126.560, 31.000], ["M9", 126.560, 69.000], ["M9", 126.560, 75.000], ["M9", 126.560, 81.000], ["M9", 126.560, 119.000], ["M9", 126.560, 125.000], ["M9", 126.560, 131.000], ["M9", 126.560, 169.000], ["M9", 126.560, 175.000], ["M9", 126.560, 181.000], ["M9", 169.760, 19.000], ["M9", 169.760, 25.000], ["M9", 169.760, 31.000], ["M9", 180.560, 19.000], ["M9", 180.560, 25.000], ["M9", 180.560, 31.000], ["M9", 169.760, 69.000], ["M9", 169.760, 75.000], ["M9", 169.760, 81.000], ["M9", 180.560, 69.000], ["M9", 180.560, 75.000], ["M9", 180.560, 81.000], ["M9", 169.760, 119.000], ["M9", 169.760, 125.000], ["M9", 169.760, 131.000], ["M9", 180.560, 119.000], ["M9", 180.560, 125.000], ["M9", 180.560, 131.000], ["M9", 169.760, 169.000], ["M9", 169.760, 175.000], ["M9", 169.760, 181.000], ["M9", 180.560, 169.000], ["M9", 180.560, 175.000], ["M9", 180.560, 181.000], ["M9", 223.760, 19.000], ["M9", 223.760, 25.000], ["M9", 223.760, 31.000], ["M9", 223.760, 69.000], ["M9", 223.760, 75.000], ["M9", 223.760, 81.000], ["M9", 223.760, 119.000], ["M9", 223.760, 125.000], ["M9", 223.760, 131.000], ["M9", 223.760, 169.000], ["M9", 223.760, 175.000], ["M9", 223.760, 181.000], ["M9", 277.760, 19.000], ["M9", 277.760, 25.000], ["M9", 277.760, 31.000], ["M9", 277.760, 69.000], ["M9", 277.760, 75.000], ["M9", 277.760, 81.000], ["M9", 277.760, 119.000], ["M9", 277.760, 125.000], ["M9", 277.760, 131.000], ["M9", 277.760, 169.000], ["M9", 277.760, 175.000], ["M9", 277.760, 181.000]]
+sources.VDD = [["M9", 18.560, 19.000], ["M9", 18.560, 25.000], ["M9", 18.560, 31.000], ["M9", 29.360, 19.000], ["M9", 29.360, 25.000], ["M9", 29.360, 31.000], ["M9", 18.560, 69.000], ["M9", 18.560, 75.000], ["M9", 18.560, 81.000], ["M9", 29.360, 69.000], ["M9", 29.360, 75.000], ["M9", 29.360, 81.000], ["M9", 18.560, 119.000], ["M9", 18.560, 125.000], ["M9", 18.560, 131.000], ["M9", 29.360, 119.000], ["M9", 29.360, 125.000], ["M9", 29.360, 131.000], ["M9", 18.560, 169.000], ["M9", 18.560, 175.000], ["M9", 29.360, 169.000], ["M9", 29.360, 175.000], ["M9", 72.560, 19.000], ["M9", 72.560, 25.000], ["M9", 72.560, 31.000], ["M9", 72.560, 69.000], ["M9", 72.560, 75.000], ["M9", 72.560, 81.000], ["M9", 72.560, 119.000], ["M9", 72.560, 125.000], ["M9", 72.560, 131.000], ["M9", 72.560, 169.000], ["M9", 72.560, 175.000], ["M9", 126.560, 19.000], ["M9", 126.560, 25.000], ["M9", 126.560, 31.000], ["M9", 126.560, 69.000], ["M9", 126.560, 75.000], ["M9", 126.560, 81.000], ["M9", 126.560, 119.000], ["M9", 126.560, 125.000], ["M9", 126.560, 131.000], ["M9", 126.560, 169.000], ["M9", 126.560, 175.000], ["M9", 169.760, 19.000], ["M9", 169.760, 25.000], ["M9", 169.760, 31.000], ["M9", 180.560, 19.000], ["M9", 180.560, 25.000], ["M9", 180.560, 31.000], ["M9", 169.760, 69.000], ["M9", 169.760, 75.000], ["M9", 169.760, 81.000], ["M9", 180.560, 69.000], ["M9", 180.560, 75.000], ["M9", 180.560, 81.000], ["M9", 169.760, 119.000], ["M9", 169.760, 125.000], ["M9", 169.760, 131.000], ["M9", 180.560, 119.000], ["M9", 180.560, 125.000], ["M9", 180.560, 131.000], ["M9", 169.760, 169.000], ["M9", 169.760, 175.000], ["M9", 180.560, 169.000], ["M9", 180.560, 175.000], ["M9", 223.760, 19.000], ["M9", 223.760, 25.000], ["M9", 223.760, 31.000], ["M9", 223.760, 69.000], ["M9", 223.760, 75.000], ["M9", 223.760, 81.000], ["M9", 223.760, 119.000], ["M9", 223.760, 125.000], ["M9", 223.760, 131.000], ["M9", 223.760, 169.000], ["M9", 223.760, 175.000], ["M9", 277.760, 19.000], ["M9", 277.760, 25.000], ["M9", 277.760, 31.000], ["M9", 277.760, 69.000], ["M9", 277.760, 75.000], ["M9", 277.760, 81.000], ["M9", 277.760, 119.000], ["M9", 277.760, 125.000], ["M9", 277.760, 131.000], ["M9", 277.760, 169.000], ["M9", 277.760, 175.000]]
 sources.VSS = [["M9", 47.360, 44.000], ["M9", 47.360, 50.000], ["M9", 47.360, 56.000], ["M9", 47.360, 94.000], ["M9", 47.360, 100.000], ["M9", 47.360, 106.000], ["M9", 47.360, 144.000], ["M9", 47.360, 150.000], ["M9", 47.360, 156.000], ["M9", 101.360, 44.000], ["M9", 101.360, 50.000], ["M9", 101.360, 56.000], ["M9", 101.360, 94.000], ["M9", 101.360, 100.000], ["M9", 101.360, 106.000], ["M9", 101.360, 144.000], ["M9", 101.360, 150.000], ["M9", 101.360, 156.000], ["M9", 144.560, 44.000], ["M9", 144.560, 50.000], ["M9", 144.560, 56.000], ["M9", 155.360, 44.000], ["M9", 155.360, 50.000], ["M9", 155.360, 56.000], ["M9", 144.560, 94.000], ["M9", 144.560, 100.000], ["M9", 144.560, 106.000], ["M9", 155.360, 94.000], ["M9", 155.360, 100.000], ["M9", 155.360, 106.000], ["M9", 144.560, 144.000], ["M9", 144.560, 150.000], ["M9", 144.560, 156.000], ["M9", 155.360, 144.000], ["M9", 155.360, 150.000], ["M9", 155.360, 156.000], ["M9", 198.560, 44.000], ["M9", 198.560, 50.000], ["M9", 198.560, 56.000], ["M9", 198.560, 94.000], ["M9", 198.560, 100.000], ["M9", 198.560, 106.000], ["M9", 198.560, 144.000], ["M9", 198.560, 150.000], ["M9", 198.560, 156.000], ["M9", 252.560, 44.000], ["M9", 252.560, 50.000], ["M9", 252.560, 56.000], ["M9", 252.560, 94.000], ["M9", 252.560, 100.000], ["M9", 252.560, 106.000], ["M9", 252.560, 144.000], ["M9", 252.560, 150.000], ["M9", 252.560, 156.000]]

@@ -67,10 +67,14 @@ set die [$block getDieArea]
 set sources [open $build/reports/bump_sources.toml w]
 foreach {net offset} {VDD 25.0 VSS 50.0} {
   set straps {}
+  set strap_bottom 0.0
+  set strap_top 1e9
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
         lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set strap_bottom [expr {max($strap_bottom, [$box yMin] / double($dbu))}]
+        set strap_top [expr {min($strap_top, [$box yMax] / double($dbu))}]
       }
     }
   }
@@ -79,8 +83,11 @@ foreach {net offset} {VDD 25.0 VSS 50.0} {
     for {set y $offset} {$y < [$die yMax] / $dbu} {set y [expr {$y + 50.0}]} {
       foreach strap [lsort -real -unique $straps] {
         if {abs($strap - $x) > 8.0} continue
+        # a pad over the strap's end has only its points on the strap
         foreach dy {-6.0 0.0 6.0} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+          set point_y [expr {$y + $dy}]
+          if {$point_y < $strap_bottom || $point_y > $strap_top} continue
+          lappend points [format {["M9", %.3f, %.3f]} $strap $point_y]
         }
       }
     }
