@@ -40,8 +40,8 @@ on the specification's 2.5 mW for each SRAM, so those figures are estimates.
 | Static IR drop | 3% per rail | 2.26% (15.8 mV) at typical, bump model of the plan |
 | Scan | 24 chains, one domain each, at most 640 flops, flushed | 24 chains of 88 to 617 flops, all 13,892 flops, flush passes on the routed netlist |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the routed netlist |
-| DRC | no class of error beyond a stock block's | 121 markers in three classes (M4.S.2, M4.W.5, M7.W.2) |
-| LVS, equivalence, RTL match, gate-level bench | pass | pass |
+| DRC | no class of error beyond a stock block's | 121 markers in three classes (M4.S.2, M4.W.5, M7.W.2), on 111 of the die's 551 windows |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass (LVS traces the GDS's metal to the cells' pins, since the kit has no LVS deck; equivalence with scan_en at 0) |
 | Crossings | every crossing by a listed scheme | pass |
 | Coverage and mutants | 90% lines and branches; 85% and 70% mutants | 99.8% and 99.9%; 90% and 95% |
 | Sign-off | SIGNOFF PASS | not signed off: drc, slack, clocks and electrical fail, listed in signoff/pending |
