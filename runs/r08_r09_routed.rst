@@ -109,7 +109,7 @@ Sign-off
 
 ``signoff run signoff/tsc.toml --record`` on r09's routed database and GDS (both modes, SS, TT and FF, 16 minutes) ends
 ``SIGNOFF FAIL``: 24 checks pass, five are not applicable, and drc, slack, clocks and electrical fail. Every miss stands
-in signoff/pending. Lines from the run:
+in signoff/pending; a later run of those four checks with the list in place reads each as OPEN. Lines from the run:
 
 .. code-block:: text
 
