@@ -66,7 +66,7 @@ cts: $(FLOW_BUILD)/cts.odb
 shift-hold: $(FLOW_BUILD)/shift_hold.odb
 global-route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
-eco: $(FLOW_BUILD)/eco_shift.odb
+eco: $(FLOW_BUILD)/eco.odb
 gds: $(FLOW_BUILD)/tsc.gds
 
 $(FLOW_BUILD)/synth.stamp: FORCE
@@ -104,7 +104,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp
 	$(call openroad_stage,place)
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
-	$(call hash_stamp,$(FLOW_BUILD)/place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_hclk.tcl,)
+	$(call hash_stamp,$(FLOW_BUILD)/place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_hclk.tcl $(FLOW_SCRIPTS)/cts_lane.tcl,)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call openroad_stage,cts)
@@ -116,7 +116,7 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp
 	$(call openroad_stage,global_route)
 
 $(FLOW_BUILD)/shift_hold.stamp: $(FLOW_BUILD)/global_route.odb FORCE
-	$(call hash_stamp,$(FLOW_BUILD)/global_route.stamp $(SDC_SHIFT) $(FLOW_SCRIPTS)/shift_hold.tcl,)
+	$(call hash_stamp,$(FLOW_BUILD)/global_route.stamp $(SDC_SHIFT) $(FLOW_SCRIPTS)/merged_modes.tcl $(FLOW_SCRIPTS)/shift_hold.tcl,)
 
 $(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/shift_hold.stamp
 	$(call openroad_stage,shift_hold)
@@ -127,29 +127,19 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/shift_hold.odb FORCE
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(call openroad_stage,detail_route)
 
-# Two ECO rounds on the routed database, each on parasitics extracted in a session of its own:
-# functional setup and hold, then electrical limits and shift-mode hold.
+# One ECO round on the routed database, on parasitics extracted in a session of its own:
+# electrical limits, then setup and hold of both modes.
 $(FLOW_BUILD)/route.spef: export EXTRACT_STAGE := route
 $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb
 	$(call openroad_stage,extract)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.spef FORCE
-	$(call hash_stamp,$(FLOW_BUILD)/route.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/fill.tcl,$(REPAIR_PASSES))
+	$(call hash_stamp,$(FLOW_BUILD)/route.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/merged_modes.tcl $(FLOW_SCRIPTS)/fill.tcl,$(REPAIR_PASSES))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call openroad_stage,eco)
 
-$(FLOW_BUILD)/eco.spef: export EXTRACT_STAGE := eco
-$(FLOW_BUILD)/eco.spef: $(FLOW_BUILD)/eco.odb
-	$(call openroad_stage,extract)
-
-$(FLOW_BUILD)/eco_shift.stamp: $(FLOW_BUILD)/eco.spef FORCE
-	$(call hash_stamp,$(FLOW_BUILD)/eco.stamp $(SDC_SHIFT) $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/fill.tcl,)
-
-$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.stamp
-	$(call openroad_stage,eco_shift)
-
-# the database handed off: eco_shift, or eco to leave the shift round out
+# the database handed off: eco, or route to leave the ECO round out
 FINAL_STAGE ?= eco
 export FINAL_STAGE
 

@@ -71,6 +71,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/cts_hclk.tcl
+source $::env(FLOW_SCRIPTS)/cts_lane.tcl
 
 repair_clock_nets
 set_placement_padding -global -left 1 -right 1

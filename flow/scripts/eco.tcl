@@ -1,15 +1,20 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
-load_stage route
+read_db $build/route.odb
+set_flow_rc
+set_flow_dont_use
 source $::env(FLOW_SCRIPTS)/report.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/merged_modes.tcl
 
-# extracted parasitics, read in from their own session because extraction drops the router's patches
+# One round for both modes: the shift mode's hold is repaired against the functional mode's
+# setup slack, on parasitics extracted in a session of their own (extraction drops the router's
+# patches).
+set ::clock_tree_built 1
+read_merged_constraints
 read_spef -corner slow $build/route.spef
 read_spef -corner fast $build/route.spef
 report_stage eco_before
+report_checks -path_delay min -group_path_count 3 -format end -digits 1
 
 # slew limits first, then setup and hold at SS and FF
 eco_begin
@@ -20,3 +25,4 @@ save_stage eco
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage eco
+report_checks -path_delay min -group_path_count 3 -format end -digits 1

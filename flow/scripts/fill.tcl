@@ -1,10 +1,15 @@
 # Decap first, then filler. Each threshold flavour has its own implant, so every flavour's
-# cells are offered.
+# cells are offered. An ECO round sets fill_prefix, so that its new filler cannot take the name
+# of a filler cell that was kept.
 set fill_masters {}
 foreach kind {DECAPx10 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
   foreach vt $::env(VT_LIST) {
     lappend fill_masters ${kind}_ASAP7_75t_$vt
   }
 }
-filler_placement $fill_masters
+if {[info exists ::fill_prefix]} {
+  filler_placement -prefix $::fill_prefix $fill_masters
+} else {
+  filler_placement $fill_masters
+}
 global_connect
