@@ -105,8 +105,19 @@ clock slew at typical in run r09, against 60 ps. Every hclk sink is therefore mo
 (cts_hclk.tcl), which gives every hclk sink one level more. Under the single test clock of scan, paths between hclk and
 core_clk registers met trees whose insertion differed by 183 ps and missed hold by up to 108 ps. The register port's
 budgets count from hclk's mean arrival, so hclk's root then takes BUFx4 buffers until its mean arrival at SS is within
-10 ps of core_clk's. The lanes' inputs are timed against the pin, so their trees stay short, and the paths between lanes
-and core get hold repair in shift mode instead.
+10 ps of core_clk's. The lanes' inputs are timed against the pin, so their trees stay short.
+
+Under the same test clock the lanes' FIFO entries (rx trees, about 95 ps at FF) feed the core-domain head registers
+(core_clk, about 190 ps at FF) through a three-gate read mux and missed hold by up to 35 ps at FF (run r10). Hold
+buffers at the head registers' inputs also lie on the core-domain pop path into them, and took 36 ps of functional
+setup from 71 of them at global routing (first attempt of run r11, 2,439 buffers). The entries are written only from
+their own lane's domain and read only across the crossing, so their clock may come later without touching a core-domain
+path: cts_lane.tcl puts a chain of BUFx2 cells ahead of each of the 64 entry clock gates, one stage at a time, while the
+worst lane skew at SS stays within 68 ps (the limit is 80). A stage that overshoots takes faster cells, and one that
+still overshoots is taken out again. Hold on the lane's write data, which fans out to the entries, is repaired after.
+The skew is measured on placement parasitics, and it read more once routed: 67.5 ps in the stage, 70.9 to 102.8 ps on
+r11's final database (`make clock-report`), over the limit on three lanes. The goal, or the place where it is measured,
+has to change before the next run; r11 does not meet the skew target.
 
 After the tree the constraints are read again with the tree marked as built, so that the port budgets count from the
 mean clock arrival at the registers, and setup and hold are repaired at SS and FF together with 13 ps of hold margin.
@@ -117,22 +128,27 @@ Routing
 
 Signals and clocks route on M2 to M7, with M1 used for pin access only. Global routing derates M2 by 50%, M3 by 30% and
 M4 to M7 by 20%; the reserved M7 tracks are obstructions. Timing is repaired with global-route parasitics before the
-database is saved, with 20% slew margin and 13 ps hold margin. A stage of its own (shift_hold.tcl) then reads the shift
-constraints alone on the global route's parasitics, which read the r09 route's worst shift hold within 7 ps of
-sign-off's, repairs hold and reroutes what moved. Detailed routing starts from that database after timing the functional
-mode again. Decap and filler cells go in before detailed routing,
+database is saved, with 20% slew margin and 13 ps hold margin. A stage of its own (shift_hold.tcl) then loads both
+modes at once on the global route's parasitics (merged_modes.tcl: the functional constraints, and the shift mode's test
+clock added on the same ports, physically exclusive with the functional clocks), repairs setup and then hold with 13 ps
+of hold margin and no setup margin, and reroutes what moved. With both modes loaded a hold buffer for a shift path is
+weighed against the functional setup slack of every path that it also lies on. Detailed routing starts from that
+database after timing the functional mode again. Decap and filler cells go in before detailed routing,
 so that the router sees them. The database is written before extraction, because extraction drops the router's patches.
 
 ECO rounds
 ----------
 
 The routed database is extracted in a session of its own (the kit has one rule set, used at both corners), because
-extraction drops the router's patches. The ECO round (eco.tcl) reads that SPEF, repairs slew and capacitance, then setup
-and hold at SS and FF. Only filler within 3 um and one row of a new or resized cell is removed; those cells are placed
-with every other cell locked, the freed gaps are filled again, and only the nets on new, resized or moved cells lose
-their wiring and are routed again. The first form of the round removed and placed all filler again, which put decap
-shapes under existing wires across the block, and its reroute ran as long as a full detailed route. A second round with
-the shift constraints alone (eco_shift.tcl) is kept for shift-mode hold and is run only when sign-off needs it.
+extraction drops the router's patches. The ECO round (eco.tcl) reads that SPEF for both corners with both modes
+loaded as above, repairs slew and capacitance, then setup and hold at SS and FF with 3 ps of margin. The filler is
+recorded and taken out for legalization, so that every free site counts, and the new and resized cells are placed with
+every other cell locked. The filler then goes back, each cell under its own name and place, wherever no new or moved
+cell now stands, and new filler fills what is left. Only the nets on new, resized or moved cells lose their wiring and
+are routed again. The first form of the round removed and placed all filler again, which put decap shapes under
+existing wires across the block, and its reroute ran as long as a full detailed route. The second form cleared filler
+only within 3 um of each new cell's first position; a repair buffer whose first position lay over an SRAM then had no
+free site near it and legalization stopped (DPL-0036, run r10). The round prints its own duration.
 final.tcl writes the hand-off database, DEF and netlist from the round named by FINAL_STAGE (eco by default), and
 gds.py streams the GDS with the cells' layouts in place of their abstracts. The SRAM cells stay empty in the GDS, as the
 platform's own flow leaves them: drawn from their LEF abstracts, every fourth signal pin lies 24 nm from a supply
@@ -141,7 +157,11 @@ rectangle, which the deck reads as M4 spacing and width errors inside the macro 
 Flow constraints
 ----------------
 
-The flow reads the functional constraints with two changes, both in setup.tcl. scan_en is left free rather than held
+The flow reads the functional constraints with two changes, both in setup.tcl, and after the tree it also loads both
+modes merged (merged_modes.tcl, above). In both, scan_en is left free: held at 1, as the shift mode holds it, OpenSTA
+passes no clock edge through a clock gate whose SE pin is 1, so every register behind the lanes' entry gates went
+untimed in the flow's shift timing while sign-off times them (run r10: 55 shift hold misses in the flow, 244 at
+sign-off's FF). scan_en is left free rather than held
 at 0, so that the scan inputs get hold repair and the enable's 13,900 loads are buffered. The enable is held to 6 ns from
 core_clk's edge, its budget in shift mode at 100 MHz after the tester's 3 ns, and the chain outputs are timed for setup
 against core_clk. Sign-off reads the committed constraints of each mode unchanged.
