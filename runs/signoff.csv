@@ -9,11 +9,11 @@ tsc,core_area_um2,50462.5
 tsc,die_area_um2,52475.8
 tsc,excepted_endpoints,820
 tsc,exceptions,13
-tsc,hold_slack_ns,-0.034848
+tsc,hold_slack_ns,0.001316
 tsc,max_delays_ns,1.489
 tsc,period_ns,0.8889
 tsc,power_mw,145.259
-tsc,setup_slack_ns,-0.008048
+tsc,setup_slack_ns,-0.006863
 tsc,synth_cells,77333
 tsc,timed_endpoints,58884
 tsc,wire_length_um,724033

@@ -100,8 +100,9 @@ when the content of its inputs changes.
   windows); one other draw (--seed 1) ran on r10's layout, 182 windows over both; the other 369 were never checked.
 - The hand-off views (`make views`, `make views-check`) were built and read back on r09's database only; they were not
   rebuilt on r10 or r11, and the integration notes' clock and scan tables name r09.
-- No release: `make signoff` from a clean checkout and `signoff run --release` were not run. runs/signoff.csv still
-  holds r10's figures (r11's sign-off run was not made with --record).
+- No release: `make signoff` from a clean checkout and `signoff run --release` were not run. runs/signoff.csv holds r11's
+  slack and bench figures (`--only bench,slack --record`); its other figures, cell area among them (13,933 um2 against
+  r11's 14,266), are older, so a full sign-off run fails its record check until one is made with --record.
 - One mutant survives (bit 25 of the slope quotient), which can change no output; the specification gives the bound.
 - The cell count is 94,867 before filler in r11 (76,926 after synthesis) against a plan of about 50,000. The leakage corrector, rotator
   and pilot tracker are each well above their estimates, and the clock tree and hold repair add about 15,000 cells.
