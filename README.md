@@ -20,7 +20,10 @@ misses remain, each in signoff/pending with its figure and cause: setup -6.9 ps 
 compression stage, and one data pin just over its 0.32 ns slew limit. The ECO round that repairs both was started and
 stopped (its incremental detailed route worked through the whole die). The project's own clock report fails on r11:
 three lane clocks have 87.9 to 102.8 ps of skew at SS against 80 ps, from the delay that r11 puts ahead of the lanes'
-FIFO entries (measured at 67.5 ps on placement parasitics in the flow, more once routed).
+FIFO entries (measured at 67.5 ps on placement parasitics in the flow, more once routed). The sign-off run's verdict was
+SIGNOFF FAIL, from the two open items above, the shift hold row that had nothing left to fail (since removed) and the
+record check against r10's figures (since renewed for bench and slack); the full run was not repeated after those two
+edits.
 
 ## Targets and results
 
