@@ -21,9 +21,9 @@ compression stage, and one data pin just over its 0.32 ns slew limit. The ECO ro
 stopped (its incremental detailed route worked through the whole die). The project's own clock report fails on r11:
 three lane clocks have 87.9 to 102.8 ps of skew at SS against 80 ps, from the delay that r11 puts ahead of the lanes'
 FIFO entries (measured at 67.5 ps on placement parasitics in the flow, more once routed). The sign-off run's verdict was
-SIGNOFF FAIL, from the two open items above, the shift hold row that had nothing left to fail (since removed) and the
-record check against r10's figures (since renewed for bench and slack); the full run was not repeated after those two
-edits.
+SIGNOFF FAIL: the slack check failed on the shift hold row of signoff/pending, which had nothing left to fail (since
+removed), and the record check on figures that differ from r10's (since renewed for bench and slack); setup and slew
+were open items. The full run was not repeated after those two edits; `--only bench,slack` after them gave slack OPEN.
 
 ## Targets and results
 
