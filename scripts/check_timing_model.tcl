@@ -27,28 +27,16 @@ proc tolerance {value} {
 # the specification's output load, as in the constraints
 set load 5.0
 
-source [file join [file dirname [info script]] liberty_read.tcl]
-
-proc model_value {arcs related type table} {
-  global load
-  foreach arc $arcs {
-    lassign $arc arc_related arc_type arc_table index values
-    if {$arc_related eq $related && $arc_type eq $type && $arc_table eq $table} {
-      return [table_value $index $values $load]
-    }
-  }
-  return ""
-}
-
-set file [open $model_file]
-set model_text [read $file]
-close $file
+set outputs {hclk:hrdata[0] hclk:hreadyout core_clk:eq_data[0] core_clk:eq_data[63] core_clk:eq_valid}
+set inputs {rx_clk0:rx_data0[0] rx_clk0:rx_data0[63] rx_clk3:rx_valid3 rx_clk2:rx_rst_n2}
 
 # the layout, timed as the model was written
 read_corner_libraries $corner
 read_db $build/final.odb
-read_mode_constraints $::env(SDC_FUNC) 0
-# a load set after the parasitics are read is timed wrongly, so they are read after the constraints
+set block [ord::get_db_block]
+# the load is set before the parasitics are read: a load changed after them was not always taken
+# into the delays (run r12)
+read_mode_constraints $::env(SDC_FUNC) set_driving_cell
 read_spef $views/tsc_$corner.spef
 
 # write_timing_model leaves the derates out (a model written with them equals one written
@@ -67,69 +55,153 @@ proc path_slack {args} {
   return [get_property $path slack]
 }
 
-proc compare {port figure edge model layout} {
-  global failures
-  if {$model eq "" || $layout eq ""} {
-    line [format "%-13s %-16s %-4s %9s %9s %7s %6s  FAIL (no %s)" $port $figure $edge \
-      [expr {$model eq "" ? "-" : $model}] [expr {$layout eq "" ? "-" : $layout}] - - \
-      [expr {$model eq "" ? "arc in the model" : "path in the layout"}]]
-    incr failures
-    return
-  }
-  set difference [expr {$model - $layout}]
-  set allowed [tolerance $layout]
-  set ok [expr {abs($difference) <= $allowed}]
-  if {!$ok} { incr failures }
-  line [format "%-13s %-16s %-4s %9.1f %9.1f %+7.1f %6.1f  %s" $port $figure $edge $model $layout $difference \
-    $allowed [expr {$ok ? "PASS" : "FAIL"}]]
-}
-
-line "timing model [file tail $model_file] against the layout at $corner: final.odb, tsc_$corner.spef, no derates, no driving cell"
-line "clock-to-output at $load fF from the clock edge at the clock pin; setup and hold at the pin with an ideal edge; ps"
-line [format "%-13s %-16s %-4s %9s %9s %7s %6s  %s" port figure edge model layout diff allowed result]
-
-foreach entry {hclk:hrdata[0] hclk:hreadyout core_clk:eq_data[0] core_clk:eq_data[63] core_clk:eq_valid} {
+set layout [dict create]
+foreach entry $outputs {
   lassign [split $entry :] clock port
-  set arcs [model_arcs $model_text $port]
   foreach edge {rise fall} {
-    set model [model_value $arcs $clock rising_edge cell_$edge]
-    compare $port clock-to-output $edge $model [path_arrival -${edge}_to [get_ports $port] -path_delay max]
+    dict set layout "$port clock-to-output $edge" [path_arrival -${edge}_to [get_ports $port] -path_delay max]
+    dict set layout "$port early-clock-to-output $edge" [path_arrival -${edge}_to [get_ports $port] -path_delay min]
   }
 }
 
 # The model's input checks count from an ideal edge at the clock pin, so the layout is timed
 # with the lane input at the edge and without uncertainty: setup is then the period less the
 # slack, hold the negative hold slack.
-set lane_inputs {rx_clk0:rx_data0[0] rx_clk0:rx_data0[63] rx_clk3:rx_valid3 rx_clk2:rx_rst_n2}
-foreach entry $lane_inputs {
+foreach entry $inputs {
   lassign [split $entry :] clock port
   set_input_delay 0 -clock $clock [get_ports $port]
 }
 set_clock_uncertainty 0 [get_clocks rx_clk*]
-foreach entry $lane_inputs {
+foreach entry $inputs {
   lassign [split $entry :] clock port
   set period [get_property [get_clocks $clock] period]
-  set arcs [model_arcs $model_text $port]
   foreach edge {rise fall} {
     set slack [path_slack -${edge}_from [get_ports $port] -path_delay max]
-    compare $port setup $edge [model_value $arcs $clock setup_rising ${edge}_constraint] \
-      [expr {$slack eq "" ? "" : $period - $slack}]
+    dict set layout "$port setup $edge" [expr {$slack eq "" ? "" : $period - $slack}]
     set slack [path_slack -${edge}_from [get_ports $port] -path_delay min]
-    compare $port hold $edge [model_value $arcs $clock hold_rising ${edge}_constraint] \
-      [expr {$slack eq "" ? "" : -$slack}]
+    dict set layout "$port hold $edge" [expr {$slack eq "" ? "" : -$slack}]
+  }
+}
+
+# The model, timed as a chip reads it: a wrapper with the layout's ports around one instance of
+# the model cell, timed by OpenSTA in a process of its own (time_model.tcl).
+set work $views/check_model_$corner
+file mkdir $work
+set buses [dict create]
+set scalars {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set direction [string tolower [$bterm getIoType]]
+  if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> base bit]} {
+    if {[dict exists $buses $base]} {
+      lassign [dict get $buses $base] - low high
+      dict set buses $base [list $direction [expr {min($low, $bit)}] [expr {max($high, $bit)}]]
+    } else {
+      dict set buses $base [list $direction $bit $bit]
+    }
+  } else {
+    lappend scalars [list $direction [$bterm getName]]
+  }
+}
+set names {}
+set declarations {}
+foreach entry $scalars {
+  lassign $entry direction name
+  lappend names $name
+  lappend declarations "  $direction $name;"
+}
+dict for {base range} $buses {
+  lassign $range direction low high
+  lappend names $base
+  lappend declarations "  $direction \[$high:$low\] $base;"
+}
+set file [open $work/wrapper.v w]
+puts $file "// generated by scripts/check_timing_model.tcl from final.odb's ports"
+puts $file "module tsc_top ([join $names {, }]);"
+puts $file [join $declarations "\n"]
+puts $file "  tsc u_tsc ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+puts $file "endmodule"
+close $file
+set periods {}
+foreach clock [get_clocks *] {
+  lappend periods [get_name $clock] [get_property $clock period]
+}
+set file [open $work/setup.tcl w]
+puts $file [list set model_file [file normalize $model_file]]
+puts $file [list set wrapper_file $work/wrapper.v]
+puts $file [list set figures_file $work/figures.txt]
+puts $file [list set periods $periods]
+puts $file [list set load $load]
+puts $file [list set outputs $outputs]
+puts $file [list set inputs $inputs]
+close $file
+file delete $work/figures.txt
+set ::env(TIME_MODEL_SETUP) $work/setup.tcl
+if {[catch {exec sta -no_init -no_splash -exit [file join [file dirname [info script]] time_model.tcl] \
+  > $work/time_model.log 2>@1} message] || ![file exists $work/figures.txt]} {
+  line "FAIL: the model could not be timed in its wrapper (see $work/time_model.log): $message"
+  close $report
+  exit 1
+}
+set model [dict create]
+set file [open $work/figures.txt]
+foreach text [split [string trim [read $file]] "\n"] {
+  lassign $text port figure edge value
+  dict set model "$port $figure $edge" $value
+}
+close $file
+
+proc compare {key} {
+  global failures layout model
+  lassign $key port figure edge
+  set m [expr {[dict exists $model $key] ? [dict get $model $key] : ""}]
+  set l [dict get $layout $key]
+  if {$m eq "" || $l eq ""} {
+    line [format "%-13s %-16s %-4s %9s %9s %7s %6s  FAIL (no %s)" $port $figure $edge \
+      [expr {$m eq "" ? "-" : $m}] [expr {$l eq "" ? "-" : $l}] - - \
+      [expr {$m eq "" ? "path through the model" : "path in the layout"}]]
+    incr failures
+    return
+  }
+  set difference [expr {$m - $l}]
+  set allowed [tolerance $l]
+  set ok [expr {abs($difference) <= $allowed}]
+  if {!$ok} { incr failures }
+  line [format "%-13s %-16s %-4s %9.1f %9.1f %+7.1f %6.1f  %s" $port $figure $edge $m $l $difference \
+    $allowed [expr {$ok ? "PASS" : "FAIL"}]]
+}
+
+line "timing model [file tail $model_file] against the layout at $corner: final.odb, tsc_$corner.spef, no derates, no driving cell"
+line "the model timed in a wrapper by OpenSTA (sta), propagated clocks, no tree above the block"
+line "clock-to-output at $load fF from the clock edge at the clock pin; setup and hold at the pin with an ideal edge; ps"
+line [format "%-13s %-16s %-4s %9s %9s %7s %6s  %s" port figure edge model layout diff allowed result]
+foreach entry $outputs {
+  lassign [split $entry :] clock port
+  foreach edge {rise fall} { compare "$port clock-to-output $edge" }
+}
+foreach entry $inputs {
+  lassign [split $entry :] clock port
+  foreach edge {rise fall} {
+    compare "$port setup $edge"
+    compare "$port hold $edge"
   }
 }
 
 # The model has one clock-to-output table an edge, the late one, so a chip's hold check at an
 # output sees the late figure. The early figure of the layout is shown, and not judged.
-line "early clock-to-output in the layout, not judged: the model gives the late figure for hold too"
-foreach entry {hclk:hrdata[0] core_clk:eq_data[0] core_clk:eq_valid} {
+line "early clock-to-output, not judged: the model gives the late figure for hold too"
+foreach entry $outputs {
   lassign [split $entry :] clock port
-  set arcs [model_arcs $model_text $port]
   foreach edge {rise fall} {
-    set model [model_value $arcs $clock rising_edge cell_$edge]
-    set early [path_arrival -${edge}_to [get_ports $port] -path_delay min]
-    line [format "%-13s %-16s %-4s %9.1f %9.1f %+7.1f" $port clock-to-output $edge $model $early [expr {$model - $early}]]
+    set key "$port early-clock-to-output $edge"
+    set m [dict get $model $key]
+    set l [dict get $layout $key]
+    if {$m eq "" || $l eq ""} {
+      line [format "%-13s %-16s %-4s %9s %9s  FAIL (no path)" $port clock-to-output $edge $m $l]
+      incr failures
+      continue
+    }
+    line [format "%-13s %-16s %-4s %9.1f %9.1f %+7.1f" $port clock-to-output $edge $m $l [expr {$m - $l}]]
   }
 }
 

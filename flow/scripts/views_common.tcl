@@ -31,17 +31,22 @@ proc physical_masters {} {
   return $names
 }
 
-# The mode's constraints as sign-off reads them after the tree. The timing models take the
-# constraints without set_driving_cell, because write_timing_model counts the driver of the
-# clock port into every arc.
-proc read_mode_constraints {sdc {drivers 1}} {
+# The mode's constraints as sign-off reads them after the tree, less the commands named in
+# strip. The timing models take the constraints without set_driving_cell, because
+# write_timing_model counts the driver of the clock port into every arc, and without set_load:
+# the writer sets the output loads aside and adds each load through the driver's own table, but
+# a load already taken into the reduced parasitics stays there, so the load was counted twice
+# (run r12: eq_data[0] 14 ps late in the model at 5 fF).
+proc read_mode_constraints {sdc {strip {}}} {
   global views
-  if {!$drivers} {
+  if {[llength $strip]} {
     set text [read [set file [open $sdc]]]
     close $file
-    set stripped $views/[file rootname [file tail $sdc]]_no_driver.sdc
+    set pattern "^\\s*([join $strip |])\\M"
+    set kept [lsearch -all -inline -not -regexp [split $text "\n"] $pattern]
+    set stripped $views/[file rootname [file tail $sdc]]_no_[join $strip _].sdc
     set file [open $stripped w]
-    puts $file [join [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell}] "\n"]
+    puts $file [join $kept "\n"]
     close $file
     set sdc $stripped
   }

@@ -32,8 +32,7 @@ puts "reserved M7 tracks: [llength $reserved], routing obstructions removed: $re
 write_abstract_lef $views/tsc.lef.raw
 
 # The rest of M7 belongs to the block. Strips between the reserved tracks, each kept one wire
-# width and one spacing clear of a track, are added to the writer's M7 obstructions. A layout
-# shape on a reserved track stays obstructed, as the writer found it.
+# width and one spacing clear of a track, are added to the writer's M7 obstructions.
 proc um {value} {
   global dbu
   return [format %.3f [expr {double($value) / $dbu}]]
@@ -54,6 +53,38 @@ if {$left < [$die xMax]} {
 set file [open $views/tsc.lef.raw]
 set lines [split [read $file] "\n"]
 close $file
+
+# The writer merges the grid's M7 landings under each M8 strap into one bar across the whole
+# block, over the reserved tracks too (run r12: 52 of 1,502 tracks left free). Every M7 shape of
+# the layout lies off the reserved tracks (the floorplan rules check) and so under the strips
+# below, so a writer's M7 rectangle that reaches into a reserved track's keep-out is dropped.
+# The read-back (check_abstract.tcl) still finds every supply shape of M7 under an obstruction.
+set obs_start [lsearch -exact $lines "  OBS"]
+set dropped 0
+set kept_lines {}
+set layer ""
+set index 0
+foreach text $lines {
+  if {$index > $obs_start && $obs_start >= 0} {
+    regexp {^\s+LAYER (\S+) ;} $text -> layer
+    if {$layer eq "M7" && [regexp {^\s+RECT\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+} $text -> x1 x2]} {
+      set x1 [expr {round($x1 * $dbu)}]
+      set x2 [expr {round($x2 * $dbu)}]
+      set below [lsearch -bisect -integer $reserved [expr {$x1 - $clearance}]]
+      set next [lindex $reserved [expr {$below + 1}]]
+      if {$next ne "" && $next < $x2 + $clearance} {
+        incr dropped
+        incr index
+        continue
+      }
+    }
+    if {[regexp {^  END} $text]} { set obs_start -1 }
+  }
+  lappend kept_lines $text
+  incr index
+}
+set lines $kept_lines
+puts "reserved M7 tracks: writer's M7 rectangles over a keep-out dropped: $dropped"
 set obs_start [lsearch -exact $lines "  OBS"]
 set obs_end [lsearch -start $obs_start -exact $lines "  END"]
 set m7_line [lsearch -start $obs_start -regexp [lrange $lines 0 $obs_end] {^\s+LAYER M7 ;}]
