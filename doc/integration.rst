@@ -439,8 +439,9 @@ In shift mode the test clock (100 MHz) is driven onto all six clock ports.
 Port timing at the pin
 ----------------------
 
-The figures come from the timing models at 5 fF output load, with an ideal clock edge at the clock pin and no input
-slew. Setup and hold are the times before and after that edge at which a data pin must be stable (a negative setup
+The figures come from the timing models, with an ideal clock edge at the clock pin and no input slew. A
+clock-to-output figure is read at 5 fF outside the block plus the output pin's own capacitance, as a timer adds them
+(see Using the timing models). Setup and hold are the times before and after that edge at which a data pin must be stable (a negative setup
 means the data may arrive after the edge), and the ranges run over the bits and both data edges (run r12).
 
 .. list-table::
@@ -467,9 +468,9 @@ means the data may arrive after the edge), and the ranges run over the bits and 
    * - eq_data
      - clock-to-output
      - core_clk
-     - 374.1 to 435.3
-     - 285.9 to 324.2
-     - 236.3 to 264.1
+     - 363.5 to 421.3
+     - 278.1 to 315.0
+     - 229.9 to 257.6
    * - eq_ready
      - hold
      - core_clk
@@ -485,9 +486,9 @@ means the data may arrive after the edge), and the ranges run over the bits and 
    * - eq_valid
      - clock-to-output
      - core_clk
-     - 427.1 to 439.0
-     - 326.9 to 332.5
-     - 270.6 to 273.3
+     - 416.3 to 426.5
+     - 319.2 to 324.2
+     - 264.8 to 267.2
    * - haddr
      - hold
      - hclk
@@ -503,9 +504,9 @@ means the data may arrive after the edge), and the ranges run over the bits and 
    * - hrdata
      - clock-to-output
      - hclk
-     - 399.4 to 639.1
-     - 303.5 to 460.0
-     - 249.4 to 357.2
+     - 408.3 to 635.7
+     - 308.1 to 457.4
+     - 252.0 to 355.1
    * - hready
      - hold
      - hclk
@@ -521,9 +522,9 @@ means the data may arrive after the edge), and the ranges run over the bits and 
    * - hreadyout
      - clock-to-output
      - hclk
-     - 408.0 to 412.2
-     - 305.2 to 306.7
-     - 247.2 to 247.5
+     - 403.3 to 406.6
+     - 301.6 to 302.7
+     - 244.3 to 244.4
    * - hresetn
      - hold
      - hclk
@@ -539,9 +540,9 @@ means the data may arrive after the edge), and the ranges run over the bits and 
    * - hresp
      - clock-to-output
      - hclk
-     - 460.7 to 462.5
-     - 338.6 to 339.2
-     - 268.5 to 268.5
+     - 453.8 to 456.6
+     - 333.8 to 334.8
+     - 264.8 to 265.0
    * - hsel
      - hold
      - hclk
@@ -748,9 +749,9 @@ means the data may arrive after the edge), and the ranges run over the bits and 
      - -90.7 to -83.6
 
 The models carry no OCV derate, so the chip applies its own to the block's arcs. Each output has one clock-to-output table,
-the late one, which is used for hold as well. In run r09 the early figure in the layout lies up to 30 ps (SS) and 16 ps
-(FF) below the model at the east port and up to 15 ps below it at hrdata, so hold at those pins must be checked with that
-margin or with the block's netlist and SPEF.
+the late one, which is used for hold as well. In run r12 the early figure in the layout lies up to 16.9 ps (SS) and
+9.8 ps (FF) below the model at the east port and up to 11.6 ps (SS) below it at hrdata[0], so hold at the outputs must
+be checked with that margin or with the block's netlist and SPEF.
 
 Resets
 ------
@@ -960,43 +961,67 @@ database with four threads.
      -
 
 The platform has a single extraction rule set, so the three SPEFs are identical, and in run r09 the SS one equals the
-sign-off's. The timing models are written from the functional constraints without set_driving_cell
-(tsc_func_no_driver.sdc), because the driver of the clock port would otherwise be counted into every arc. The written
-SDC keeps no comments, so the reasons for the exceptions stand in the committed constraints.
+sign-off's. The timing models are written from the functional constraints without set_driving_cell, because the driver
+of the clock port would otherwise be counted into every arc, and without set_load, because a load read with the
+parasitics stayed in them and the writer then counted it twice (run r12's first models: +14 ps at eq_data[0]). The
+written SDC keeps no comments, so the reasons for the exceptions stand in the committed constraints.
+
+Using the timing models
+-----------------------
+
+- Time the model with propagated clocks. Its clock-to-output arcs count from the edge at the block's clock pin and
+  include the block's own tree; its min and max clock-tree-path arcs give that tree. With ideal clocks, OpenSTA takes
+  the tree path out of the clock-to-output arcs (a trial on run r12's SS model gave hrdata[0] 198.5 ps in place of 480).
+- Each output pin carries the capacitance of its net inside the block (up to 23.2 fF on hrdata; 0.4 fF on eq_data[0]),
+  and the arcs' load axis is the total load at the block's output driver. A timer that adds the pin's capacitance to the
+  net's load, as OpenSTA does, gets the layout's figure; one that reads the table at the outside load alone is early by
+  the block's own wire (46.5 ps at hrdata[0], SS).
+- Each arc has the late figure only, so a hold check at the chip against a clock-to-output uses the late figure: the
+  layout's early figure lies 10.5 to 16.9 ps below it at SS and 4.2 to 9.8 ps at FF at the five ports read back below
+  (run r12). Leave that margin at the outputs' hold checks, or time them with the netlist and SPEF.
 
 Read-back checks
 ----------------
 
 ``make views-check`` holds the abstract against the layout and the floorplan's rules, and each timing model against sta
-on the final database with the same corner's libraries and SPEF, no derates and no driving cell. An arc is held to
-5 ps or 4% of the figure, whichever is larger. ``make views-check-fault`` builds a model with the eq_data[0] arc 50 ps
-late and an abstract with eq_valid moved by 1 um, and passes only when each check fails on its copy.
+on the final database with the same corner's libraries and SPEF, no derates and no driving cell. The model is timed as a
+chip reads it: a wrapper with the layout's ports around one instance of the model cell, timed by OpenSTA alone with
+propagated clocks and 5 fF at each output (scripts/time_model.tcl). An arc is held to 5 ps or 4% of the figure,
+whichever is larger. ``make views-check-fault`` builds a model with the eq_data[0] arc 50 ps late and an abstract with
+eq_valid moved by 1 um, and passes only when each check fails on its copy.
 
 .. list-table::
    :header-rows: 1
 
    * - Compared
      - Run r09
-     - Run r12
+     - Run r12, first views
+     - Run r12, views of commit 635e72a
    * - size, the 473 signal pins (shape, layer, edge), the M9 supply straps, obstructions on M1 to M7
+     - pass
      - pass
      - pass
    * - reserved M7 tracks free over the block
      - fail, 23 of 1,502
      - fail, 52 of 1,502
+     - pass, 1,502 of 1,502
    * - other M7 tracks obstructed, every M7 supply shape of the layout under an obstruction
      - pass
      - pass
+     - pass
    * - late clock-to-output at hrdata[0], hreadyout, eq_data[0], eq_data[63], eq_valid (SS, TT, FF)
-     - pass, largest difference +13.3 ps at SS (eq_data[0])
-     - fail at hrdata[0] (model 46.5 ps below the layout at SS, rise); the others pass
+     - pass, largest difference +13.3 ps at SS (eq_data[0]), table read at 5 fF
+     - fail at hrdata[0] (-46.5 ps at SS), table read at 5 fF
+     - pass, model in a wrapper, largest difference -2.3 ps (hrdata[0] fall, FF)
    * - setup and hold at rx_data0[0], rx_data0[63], rx_valid3, rx_rst_n2 (SS, TT, FF)
      - pass, within 0.1 ps
      - not read out in the session
+     - pass, within 0.1 ps
 
-Not compared: the early clock-to-output (shown only), inputs whose budget counts from the mean clock arrival (AHB inputs,
-eq_ready, core_rst_n), the model's clock-tree figures, the exact M1 to M6 obstruction shapes, the signal wires on M7, the
-SDC views against the committed constraints, and the netlists against the database.
+Not compared: inputs whose budget counts from the mean clock arrival (AHB inputs, eq_ready, core_rst_n), the model's
+clock-tree figures, the exact M1 to M6 obstruction shapes, the signal wires on M7 (they lie on the block's own tracks,
+which the abstract obstructs), the SDC views against the committed constraints, and the netlists against the database.
+The early clock-to-output is shown and not judged.
 
 Estimates
 ---------

@@ -211,3 +211,60 @@ reset on the RTL and on the final netlist pass, and each fails on its bad copy. 
 
 views-check-fault was stopped unfinished so that the work could land. make signoff therefore ended with a failing status, and
 release 1.0 is not declared.
+
+Hand-off views, second form
+---------------------------
+
+The causes of both views-check failures were found on r12's final database in trial sessions, and each fix changes the
+views scripts only (flow/scripts/views_common.tcl, views_lib.tcl, views_lef.tcl) and the read-back
+(scripts/check_timing_model.tcl, scripts/time_model.tcl); no stage of the flow reran.
+
+- **Timing models, load counted twice.** write_timing_model builds each clock-to-output table from the arrival at the
+  output with the port loads set aside, plus the output driver's own delay across its load axis, less that delay at the
+  net's load. The model session read the constraints, set_load 5 included, and the parasitics; the reduced parasitics
+  kept the 5 fF after the writer set the loads aside, so the load was counted twice. Timed in a wrapper (below), r12's
+  first SS model gave eq_data[0] 417.5 ps against the layout's 403.2 (+14.3) and hrdata[0] 480.0 against 467.2
+  (+12.8). In another trial on the same database, a set_load after read_spef left eq_data[0]'s arrival at 442.3 ps for
+  both 0 and 5 fF and moved it only at 40 fF (490.8 ps): a load changed after the parasitics is not reliably taken into
+  the delays. The models are now written from the functional constraints without set_load (and without
+  set_driving_cell, as before).
+- **Read-back, output pin capacitance left out.** check_timing_model read each model table at 5 fF. The table's axis is
+  the total capacitance at the block's output driver, and the model gives each output pin the capacitance of its own
+  net inside the block (hrdata[0]: 23.16 fF; its output buffer drives a long wire to the north edge, 208 ps of slew at
+  the pin at SS), which a chip's timer adds to the net's load: OpenSTA counts 28.16 fF at hrdata[0] with 5 fF outside.
+  Read at 5 fF, the table left that wire out (-46.5 ps). The check now times each model as a chip reads it: a wrapper
+  with the layout's ports around one instance of the model cell, timed by OpenSTA alone (sta) with propagated clocks and
+  5 fF at each output. With ideal clocks, OpenSTA takes the block's clock-tree path out of the clock-to-output arcs
+  (hrdata[0] 198.5 ps for 480.0 in the first trial), so a chip times the model with propagated clocks.
+- **Abstract, reserved M7 tracks.** The writer's M7 obstructions include one bar across the block under each M8 strap,
+  merged from the grid's landings (111 bars). Every M7 shape of the layout lies off the reserved tracks (floorplan rules
+  check) and so under the strips that views_lef.tcl adds between the tracks, so a writer's M7 rectangle that reaches
+  into a reserved track's keep-out is now dropped (111 dropped, 1,640 M7 rectangles left). The abstract took 23 s.
+
+``make views views-check views-check-fault THREADS=12`` in the clean clone at commit 635e72a, on r12's build
+(log excerpt in r12_route/views_check.txt): views-check PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - First form
+     - Second form
+   * - reserved M7 tracks free over the block
+     - 52 of 1,502
+     - 1,502 of 1,502
+   * - every M7 supply shape of the layout under an obstruction; other M7 tracks obstructed
+     - pass
+     - pass (100,275 shapes, 0 uncovered, 0 on a reserved track)
+   * - late clock-to-output, model less layout, largest difference (SS, TT, FF)
+     - -46.5 ps (hrdata[0], SS)
+     - -2.3 ps (hrdata[0] fall, FF); at SS -1.8
+   * - setup and hold at four lane inputs (SS, TT, FF)
+     - within 0.1 ps (SS only read out)
+     - within 0.1 ps
+   * - early clock-to-output: the model's single late table less the layout's early figure (not judged)
+     - +27.0 to +29.5 ps at eq_data and eq_valid, -22.7 to -33.3 at hrdata[0] (SS)
+     - +10.5 to +16.9 ps at SS, +4.2 to +9.8 at FF
+
+views-check-fault: the check fails on the model with eq_data[0] 50 ps late (+49.7 against 16.1 allowed) and on the
+abstract with eq_valid moved by 1 um.

@@ -51,3 +51,13 @@ proc table_value {index values at} {
   set y1 [lindex $values [expr {$i + 1}]]
   return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
 }
+
+# the capacitance that the model gives a pin, 0 if none
+proc pin_capacitance {text pin} {
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} { return 0.0 }
+  set body [group_body $text $start]
+  set head [string range $body 0 [expr {[string first "\{" $body] - 1}]]
+  if {[regexp {capacitance\s*:\s*([-0-9.eE+]+)\s*;} $head -> value]} { return $value }
+  return 0.0
+}

@@ -1,5 +1,8 @@
 # Port timing at the pin from the timing models, by port group and corner, as a table for the
 # integration notes: tclsh scripts/port_timing.tcl VIEWS_DIR
+# A clock-to-output table's axis is the total load at the block's output driver, and the model
+# gives each output pin its own net's capacitance inside the block, which a timer adds to the
+# outside load; the tables are read at that sum, as OpenSTA reads them.
 source [file join [file dirname [info script]] liberty_read.tcl]
 set views [lindex $argv 0]
 set corners {SS TT FF}
@@ -22,7 +25,9 @@ foreach corner $corners {
         hold_rising { set kind hold }
         default { continue }
       }
-      set value [table_value $index $values $load]
+      set at $load
+      if {$kind eq "clock-to-output"} { set at [expr {$load + [pin_capacitance $text $pin]}] }
+      set value [table_value $index $values $at]
       set key [list $group $kind $related]
       if {![dict exists $groups $key]} { lappend order $key }
       if {[dict exists $groups $key $corner]} {
