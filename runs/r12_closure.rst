@@ -268,3 +268,12 @@ views scripts only (flow/scripts/views_common.tcl, views_lib.tcl, views_lef.tcl)
 
 views-check-fault: the check fails on the model with eq_data[0] 50 ps late (+49.7 against 16.1 allowed) and on the
 abstract with eq_valid moved by 1 um.
+
+Sign-off with the second views
+------------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in the clean clone at commit 87e582c, on r12's build with the second
+views (no flow stage reran, the stage hashes being unchanged): SIGNOFF PASS, 28 checks, the same figures as the first
+run (runs/signoff.csv unchanged by the record it wrote), and every own check passed and failed on its bad copy, views-check
+and views-check-fault included; make ended with status 0. Summary and own checks' output in
+r12_route/signoff_summary_87e582c.txt.

@@ -13,27 +13,27 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 [doc/design_review.rst](doc/design_review.rst), the implementation in [doc/implementation.rst](doc/implementation.rst),
 the notes for chip integration in [doc/integration.rst](doc/integration.rst), and the runs in [runs/runs.rst](runs/runs.rst).
 
-**Status: sign-off passes on run r12; release 1.0 is not declared, because the project's own views-check fails on
-the hand-off views.** Run r12 is the whole flow from synthesis, built by make in a clean clone with an empty build
-folder. `make signoff THREADS=12 SIGNOFF_ARGS=--record` there, at commit 14ec42d, gave SIGNOFF PASS in both modes at SS,
-TT and FF (28 checks pass; frozen, antenna, rebuilt, levels, faults and record are not applicable, record because that
-run wrote it). Commit 1c1a5cf adds only the record that run wrote, and `signoff run signoff/tsc.toml --release` at it,
-on the same build, gave SIGNOFF PASS with 29 checks, record included. Of the project's own checks on the final
-database, the clock, Gray bus and cell reports, the floorplan and scan rules, the scan flush and the four-state reset
-(RTL and netlist) pass and each fails on its bad copy; **views-check fails**: the abstract leaves only 52 of the 1,502
-reserved M7 tracks free (the LEF writer merges the grid's small M7 landings under each M8 strap into one bar across the
-block), and the timing models' clock-to-output at hrdata[0] lies 46.5 ps (SS) below the layout's. make signoff therefore
-ended with a failing status, and its last target (views-check-fault) was stopped unfinished so that the work could land. What
-changed from r11: the lane clocks take their insertion at the root, as hclk does, in place of delayed FIFO entry gates
-(lane skew at most 27.5 ps at SS, against 102.8 in r11), and the ECO round swaps threshold flavours only (hold misses
-and one slew driver closed without new wiring), since the placement round's incremental detailed route stopped with
-DRT-1231. The record is in [runs/r12_closure.rst](runs/r12_closure.rst).
+**Status: sign-off and every own check pass on run r12 with the second hand-off views; the release run follows.** Run r12 is the whole flow from synthesis, built by make in a
+clean clone with an empty build folder. The hand-off views were then rewritten from its final database by the views
+scripts of commit 635e72a (the flow's stages did not rerun; their inputs' hashes were unchanged), and
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` in the clean clone at commit 87e582c gave SIGNOFF PASS in both modes at
+SS, TT and FF (28 checks pass; frozen, antenna, rebuilt, levels, faults and record are not applicable, record because
+that run wrote it; the figures it wrote equal those of runs/signoff.csv as committed), and every own check on the final
+database passed and failed on its bad copy: clock, Gray bus and cell reports, floorplan and scan rules, scan flush,
+four-state reset on the RTL and the netlist, and the hand-off views' read-back. The release run (`signoff run signoff/tsc.toml --release`) is
+made at this commit. The views' first form failed
+their read-back (52 of 1,502 reserved M7 tracks free in the abstract; hrdata[0]'s clock-to-output 46.5 ps early in the
+timing models as the check read them): the causes and fixes are in [runs/r12_closure.rst](runs/r12_closure.rst), with
+the rest of r12's record. What changed from r11: the lane clocks take their insertion at the root, as hclk does, in place
+of delayed FIFO entry gates (lane skew at most 27.5 ps at SS, against 102.8 in r11), and the ECO round swaps threshold
+flavours only (hold misses and one slew driver closed without new wiring), since the placement round's incremental
+detailed route stopped with DRT-1231. DRC is the one target not checked in full: see Open items.
 
 ## Targets and results
 
 Figures are from run r12 (RTL at commit 3edbb00, flow at commit 14ec42d, the whole flow from synthesis in a clean
-clone, ECO round by threshold flavour) and its sign-off run (`make signoff SIGNOFF_ARGS=--record`) unless a row says
-otherwise; the bench figures are sign-off's bench runs on the RTL. Timing through an SRAM rests on the SRAMs'
+clone, ECO round by threshold flavour) and its sign-off runs (`make signoff SIGNOFF_ARGS=--record` at commits 14ec42d and
+87e582c, which wrote the same figures) unless a row says otherwise; the bench figures are sign-off's bench runs on the RTL. Timing through an SRAM rests on the SRAMs'
 typical-only Liberty with a 10% derate, and power and IR drop on the specification's 2.5 mW for each SRAM, so those
 figures are estimates.
 
@@ -61,8 +61,8 @@ figures are estimates.
 | LVS, equivalence, RTL match, gate-level bench | pass | pass (LVS traces the GDS's metal to the cells' pins, since the kit has no LVS deck; the SRAMs are black boxes by their LEF pins) |
 | Crossings | every crossing by a listed scheme | pass, the register handshake's toggles held to four stages |
 | Coverage and mutants | 90% lines and branches; 85% and 70% mutants | 99.8% and 99.9%; 96.7% (29 of 30) and 100% (20 of 20) |
-| Hand-off views | read back against the layout | **fails** on r12: 52 of 1,502 reserved M7 tracks free in the abstract; hrdata[0] clock-to-output 46.5 ps below the layout at SS, also at TT and FF; other compared arcs pass (`make views-check`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on r12 (`make signoff SIGNOFF_ARGS=--record`); `signoff run signoff/tsc.toml --release` at commit 1c1a5cf: SIGNOFF PASS, 29 checks ([summary](runs/r12_route/release_summary.txt)) |
+| Hand-off views | read back against the layout | pass on r12 with the views of commit 635e72a: 1,502 of 1,502 reserved M7 tracks free in the abstract, pins and straps as placed; the models' clock-to-output within 2.3 ps of the layout at SS, TT and FF, lane setup and hold within 0.1 ps (`make views-check`, [excerpt](runs/r12_route/views_check.txt)) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on r12 (`make signoff SIGNOFF_ARGS=--record` at commit 87e582c); `signoff run signoff/tsc.toml --release` at commit 1c1a5cf, with the first views: SIGNOFF PASS, 29 checks ([summary](runs/r12_route/release_summary.txt)) |
 
 ## RTL freeze
 
@@ -76,7 +76,8 @@ the leakage corrector's final add in two halves after r09's setup misses; latenc
 
 The project needs these tools on the path: `signoff` (the installed sign-off command, which judges every check), Yosys with
 its built-in slang front end, OpenROAD, Verilator, Icarus Verilog, Python 3 with numpy (only to regenerate test cases) and
-the klayout module (for the GDS), and GNU make. The ASAP7 platform is read where it is installed
+the klayout module (for the GDS), OpenSTA's own `sta` (installed with OpenROAD; the views' read-back times the timing
+models with it), and GNU make. The ASAP7 platform is read where it is installed
 ($FLOW_HOME/platforms/asap7).
 
 | Command | What it does |
@@ -96,13 +97,6 @@ and passes only if the check fails on it. build/ is a work folder; each stage sa
 when the content of its inputs changes.
 
 ## Open items
-
-- Hand-off views (views-check fails on r12). The abstract closes 1,450 of the 1,502 reserved M7 tracks: write_abstract_lef
-  merges the grid's M7 landings under each M8 strap into one bar across the block, although the landings themselves keep
-  off the reserved tracks (the floorplan rules check passes). A cut of those bars at each reserved track's keep-out was
-  written and reverted unverified: its check did not finish on the 73,260 rectangles it made. The SS, TT and FF timing
-  models give hrdata[0] a clock-to-output 35.9 to 46.5 ps below the layout's at SS (cause not found; hclk's root delay
-  is a candidate). The chip must not route over the block on M7, nor take hrdata's model figures, until both are fixed.
 
 - DRC: sign-off's deck checks a random fifth of the die's 551 windows on each run. r12 ran the default draw (111
   windows); one other draw (--seed 1) ran on r10's layout, 182 windows over both; the other 369 were never checked on
