@@ -43,17 +43,7 @@ read_spef $views/tsc_$corner.spef
 # without), so the layout is timed without them too.
 unset_timing_derate
 
-proc path_arrival {args} {
-  set path [find_timing_paths {*}$args]
-  if {$path eq ""} { return "" }
-  return [get_property [lindex [get_property $path points] end] arrival]
-}
-
-proc path_slack {args} {
-  set path [find_timing_paths {*}$args]
-  if {$path eq ""} { return "" }
-  return [get_property $path slack]
-}
+source [file join [file dirname [info script]] sta_paths.tcl]
 
 set layout [dict create]
 foreach entry $outputs {
@@ -85,7 +75,8 @@ foreach entry $inputs {
 
 # The model, timed as a chip reads it: a wrapper with the layout's ports around one instance of
 # the model cell, timed by OpenSTA in a process of its own (time_model.tcl).
-set work $views/check_model_$corner
+# beside the model, so that a bad copy's read-back keeps to its own folder
+set work [file dirname [file normalize $model_file]]/check_model_$corner
 file mkdir $work
 set buses [dict create]
 set scalars {}

@@ -15,17 +15,7 @@ foreach {clock period} $periods {
 set_propagated_clock [all_clocks]
 set_load $load [all_outputs]
 
-proc path_arrival {args} {
-  set path [find_timing_paths {*}$args]
-  if {$path eq ""} { return "" }
-  return [get_property [lindex [get_property $path points] end] arrival]
-}
-
-proc path_slack {args} {
-  set path [find_timing_paths {*}$args]
-  if {$path eq ""} { return "" }
-  return [get_property $path slack]
-}
+source [file join [file dirname [info script]] sta_paths.tcl]
 
 set out [open $figures_file w]
 foreach entry $outputs {
