@@ -277,3 +277,7 @@ views (no flow stage reran, the stage hashes being unchanged): SIGNOFF PASS, 28 
 run (runs/signoff.csv unchanged by the record it wrote), and every own check passed and failed on its bad copy, views-check
 and views-check-fault included; make ended with status 0. Summary and own checks' output in
 r12_route/signoff_summary_87e582c.txt.
+
+``signoff run signoff/tsc.toml --release --out build/signoff-release`` in the clean clone at commit f542432 (the record
+above and the documents; nothing on the build's path changed): SIGNOFF PASS, 29 checks, record included
+(r12_route/release_summary_f542432.txt). Release 1.0 is declared at commit f542432.

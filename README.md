@@ -13,15 +13,16 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 [doc/design_review.rst](doc/design_review.rst), the implementation in [doc/implementation.rst](doc/implementation.rst),
 the notes for chip integration in [doc/integration.rst](doc/integration.rst), and the runs in [runs/runs.rst](runs/runs.rst).
 
-**Status: sign-off and every own check pass on run r12 with the second hand-off views; the release run follows.** Run r12 is the whole flow from synthesis, built by make in a
+**Status: release 1.0 at commit f542432, from run r12.** Run r12 is the whole flow from synthesis, built by make in a
 clean clone with an empty build folder. The hand-off views were then rewritten from its final database by the views
 scripts of commit 635e72a (the flow's stages did not rerun; their inputs' hashes were unchanged), and
 `make signoff THREADS=12 SIGNOFF_ARGS=--record` in the clean clone at commit 87e582c gave SIGNOFF PASS in both modes at
 SS, TT and FF (28 checks pass; frozen, antenna, rebuilt, levels, faults and record are not applicable, record because
 that run wrote it; the figures it wrote equal those of runs/signoff.csv as committed), and every own check on the final
 database passed and failed on its bad copy: clock, Gray bus and cell reports, floorplan and scan rules, scan flush,
-four-state reset on the RTL and the netlist, and the hand-off views' read-back. The release run (`signoff run signoff/tsc.toml --release`) is
-made at this commit. The views' first form failed
+four-state reset on the RTL and the netlist, and the hand-off views' read-back. `signoff run signoff/tsc.toml --release` in
+the clean clone at commit f542432, on the same build, gave SIGNOFF PASS with 29 checks, record included
+([summary](runs/r12_route/release_summary_f542432.txt)). The views' first form failed
 their read-back (52 of 1,502 reserved M7 tracks free in the abstract; hrdata[0]'s clock-to-output 46.5 ps early in the
 timing models as the check read them): the causes and fixes are in [runs/r12_closure.rst](runs/r12_closure.rst), with
 the rest of r12's record. What changed from r11: the lane clocks take their insertion at the root, as hclk does, in place
@@ -62,7 +63,7 @@ figures are estimates.
 | Crossings | every crossing by a listed scheme | pass, the register handshake's toggles held to four stages |
 | Coverage and mutants | 90% lines and branches; 85% and 70% mutants | 99.8% and 99.9%; 96.7% (29 of 30) and 100% (20 of 20) |
 | Hand-off views | read back against the layout | pass on r12 with the views of commit 635e72a: 1,502 of 1,502 reserved M7 tracks free in the abstract, pins and straps as placed; the models' clock-to-output within 2.3 ps of the layout at SS, TT and FF, lane setup and hold within 0.1 ps (`make views-check`, [excerpt](runs/r12_route/views_check.txt)) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on r12 (`make signoff SIGNOFF_ARGS=--record` at commit 87e582c); `signoff run signoff/tsc.toml --release` at commit 1c1a5cf, with the first views: SIGNOFF PASS, 29 checks ([summary](runs/r12_route/release_summary.txt)) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on r12 (`make signoff SIGNOFF_ARGS=--record` at commit 87e582c); `signoff run signoff/tsc.toml --release` at commit f542432: SIGNOFF PASS, 29 checks ([summary](runs/r12_route/release_summary_f542432.txt)); at 1c1a5cf, with the first views, it passed too |
 
 ## RTL freeze
 
