@@ -3,9 +3,8 @@
 Usage: $PYTHON_EXE scripts/drc_windows.py DIE_W DIE_H NX NY [--macros FILE] LABEL=DRC_DIR [...]
 
 Each DRC_DIR is the drc folder of one `signoff run --only drc [--seed N]`, which holds one
-windowK.gds for each window that the deck ran on. A window's place is the window whose box, widened
-by 1.2 um, every layer's extent comes within 4 um of (a cell that touches a window is kept
-whole), and which holds the most extents whole. The output lists each run's windows and a map of the die (north
+windowK.gds for each window that the deck ran on. A window's column and row come from the supply straps' layers,
+which the copy clips across (see window_of). The output lists each run's windows and a map of the die (north
 up), and ends with the count of windows checked at least once. Any folder without windows, or a
 window that cannot be placed, stops the script with an error. With --macros (the outlines that
 scripts/macro_outlines.tcl writes), the windows never checked are split into those wholly inside
@@ -18,50 +17,39 @@ import sys
 import klayout.db as db
 
 BOUNDARY_LAYER = 235
-HALO = 1.2
-# a cell that touches the window is kept whole, so its shapes may end a cell's width away
-REACH = 4.0
+# a layer whose extent runs over this share of the die one way is a strap layer
+SPAN = 0.9
 
 
-def window_of(path, pitch_x, pitch_y, nx, ny):
-    """The window whose box, widened by HALO on each side, every layer's extent comes within REACH
-    of, and which holds the most of those extents whole.
+def window_of(path, pitch_x, pitch_y, nx, ny, width, height):
+    """The window of one copy, from the layers whose shapes cross the whole die one way.
 
-    The deck's copy of a window keeps the shapes that reach it, clipped to a margin of about
-    0.6 um around the window on most layers; a few layers keep longer shapes whole. Any tie stops.
+    The deck's copy of a window keeps the shapes that reach it, and clips a long shape at the
+    window's margin. A layer whose extent runs the die's height (the vertical straps) is clipped
+    across, so the middle of its x extent lies in the window's column; one that runs the die's
+    width gives the row the same way. Each such layer votes, and any disagreement stops.
     """
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    extents = []
+    columns, rows = set(), set()
     for index in layout.layer_indexes():
         if layout.get_info(index).layer == BOUNDARY_LAYER:
             continue
         box = top.dbbox_per_layer(index)
-        if not box.empty():
-            extents.append(box)
-    if not extents:
-        raise SystemExit(f"drc_windows: no shapes in {path}")
-    scores = {}
-    for column in range(nx):
-        for row in range(ny):
-            left, bottom = column * pitch_x - HALO, row * pitch_y - HALO
-            right, top_edge = (column + 1) * pitch_x + HALO, (row + 1) * pitch_y + HALO
-            touching = sum(1 for box in extents
-                           if box.left < right + REACH and box.right > left - REACH
-                           and box.bottom < top_edge + REACH and box.top > bottom - REACH)
-            if touching < len(extents):
-                continue
-            scores[(column, row)] = sum(1 for box in extents
-                                        if box.left >= left and box.right <= right
-                                        and box.bottom >= bottom and box.top <= top_edge)
-    if not scores:
-        raise SystemExit(f"drc_windows: {path} fits no window")
-    best = max(scores.values())
-    places = [place for place, score in scores.items() if score == best]
-    if len(places) != 1:
-        raise SystemExit(f"drc_windows: {path} fits {len(places)} windows equally: {places}")
-    return places[0]
+        if box.empty():
+            continue
+        if box.height() > SPAN * height and box.width() < 2 * pitch_x:
+            columns.add(int(box.center().x // pitch_x))
+        if box.width() > SPAN * width and box.height() < 2 * pitch_y:
+            rows.add(int(box.center().y // pitch_y))
+    if len(columns) != 1 or len(rows) != 1:
+        raise SystemExit(f"drc_windows: {path}: the straps give columns {sorted(columns)} "
+                         f"and rows {sorted(rows)}")
+    column, row = columns.pop(), rows.pop()
+    if not (0 <= column < nx and 0 <= row < ny):
+        raise SystemExit(f"drc_windows: {path} lies outside the die")
+    return column, row
 
 
 def main(argv):
@@ -95,7 +83,7 @@ def main(argv):
         files = glob.glob(os.path.join(folder, "window*.gds"))
         if not files:
             raise SystemExit(f"drc_windows: no window*.gds in {folder}")
-        windows = sorted({window_of(path, pitch_x, pitch_y, nx, ny) for path in files})
+        windows = sorted({window_of(path, pitch_x, pitch_y, nx, ny, width, height) for path in files})
         if len(windows) != len(files):
             raise SystemExit(f"drc_windows: {folder}: {len(files)} files but {len(windows)} places")
         print(f"{label}: {len(windows)} windows: " + " ".join(f"{c},{r}" for c, r in windows))
