@@ -281,3 +281,13 @@ r12_route/signoff_summary_87e582c.txt.
 ``signoff run signoff/tsc.toml --release --out build/signoff-release`` in the clean clone at commit f542432 (the record
 above and the documents; nothing on the build's path changed): SIGNOFF PASS, 29 checks, record included
 (r12_route/release_summary_f542432.txt). Release 1.0 is declared at commit f542432.
+
+DRC draws
+---------
+
+``signoff run signoff/tsc.toml --only drc --seed N --out build/signoff-drc-sN`` on r12's GDS for N = 2 to 38, one at a
+time, 5 to 9 minutes each: every draw PASS, 0 markers beyond the stock classes. scripts/drc_windows.py placed the
+windows of the default draw and 35 seeds (seed 35's files were deleted before the map was made): 409 of the 551 windows
+checked at least once, 142 never, of which 30 lie wholly inside an SRAM's outline; the draws seldom pick windows at
+the SRAM rows' edges and over the kernel tables (map in r12_route/drc_windows.txt). DRC is therefore not clean on
+every window.
