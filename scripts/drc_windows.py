@@ -1,9 +1,11 @@
 """Which of the die's 10 um windows sign-off's DRC runs have checked, for the run record.
 
-Usage: $PYTHON_EXE scripts/drc_windows.py DIE_W DIE_H NX NY [--macros FILE] LABEL=DRC_DIR [...]
+Usage: $PYTHON_EXE scripts/drc_windows.py DIE_W DIE_H NX NY [--macros FILE] LABEL=DRC_DIR|LIST [...]
+       $PYTHON_EXE scripts/drc_windows.py DIE_W DIE_H NX NY --list DRC_DIR LIST
 
 Each DRC_DIR is the drc folder of one `signoff run --only drc [--seed N]`, which holds one
-windowK.gds for each window that the deck ran on. A window's column and row come from the supply straps' layers,
+windowK.gds for each window that the deck ran on. --list writes a run's windows to LIST (one line of
+COLUMN,ROW pairs), so that the copies, 0.8 GB a run, can be deleted; a LIST then stands for its folder. A window's column and row come from the supply straps' layers,
 which the copy clips across (see window_of). The output lists each run's windows and a map of the die (north
 up), and ends with the count of windows checked at least once. Any folder without windows, or a
 window that cannot be placed, stops the script with an error. With --macros (the outlines that
@@ -77,15 +79,46 @@ def main(argv):
         return any(mx1 <= x1 and x2 <= mx2 and my1 <= y1 and y2 <= my2
                    for mx1, my1, mx2, my2 in macros)
 
-    seen = {}
-    for entry in entries:
-        label, _, folder = entry.partition("=")
+    def windows_in(folder):
         files = glob.glob(os.path.join(folder, "window*.gds"))
         if not files:
             raise SystemExit(f"drc_windows: no window*.gds in {folder}")
         windows = sorted({window_of(path, pitch_x, pitch_y, nx, ny, width, height) for path in files})
         if len(windows) != len(files):
             raise SystemExit(f"drc_windows: {folder}: {len(files)} files but {len(windows)} places")
+        return windows
+
+    def windows_listed(path):
+        with open(path) as file:
+            lines = file.read().split("\n")
+        if len(lines) != 2 or lines[1] or not lines[0]:
+            raise SystemExit(f"drc_windows: {path} is not one line of windows")
+        windows = []
+        for pair in lines[0].split(" "):
+            fields = pair.split(",")
+            if len(fields) != 2 or not all(field.isdigit() for field in fields):
+                raise SystemExit(f"drc_windows: {path}: unparsed window {pair!r}")
+            column, row = int(fields[0]), int(fields[1])
+            if not (0 <= column < nx and 0 <= row < ny):
+                raise SystemExit(f"drc_windows: {path}: window {pair} lies outside the die")
+            windows.append((column, row))
+        if len(set(windows)) != len(windows):
+            raise SystemExit(f"drc_windows: {path} lists a window twice")
+        return sorted(windows)
+
+    if entries and entries[0] == "--list":
+        if len(entries) != 3:
+            raise SystemExit(__doc__)
+        windows = windows_in(entries[1])
+        with open(entries[2], "w") as file:
+            file.write(" ".join(f"{c},{r}" for c, r in windows) + "\n")
+        print(f"drc_windows: {len(windows)} windows of {entries[1]} written to {entries[2]}")
+        return
+
+    seen = {}
+    for entry in entries:
+        label, _, folder = entry.partition("=")
+        windows = windows_listed(folder) if os.path.isfile(folder) else windows_in(folder)
         print(f"{label}: {len(windows)} windows: " + " ".join(f"{c},{r}" for c, r in windows))
         for place in windows:
             seen.setdefault(place, []).append(label)
