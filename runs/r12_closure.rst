@@ -286,16 +286,16 @@ DRC draws
 ---------
 
 ``signoff run signoff/tsc.toml --only drc --seed N --out build/signoff-drc-sN`` on r12's GDS for N = 2 to 38, one at a
-time, 5 to 9 minutes each: every draw PASS, 0 markers beyond the stock classes (seed 35 was run again, since its
-window files had been deleted). The draws favour windows with many standard cells: after these 38 draws the windows
-left unchecked lay at the SRAM rows' edges, inside SRAM outlines and over the kernel tables, and at the rate at which
-such windows had been drawn, a few hundred draws more would be needed. The following seeds were therefore chosen:
-each of seeds 39 to 180 was started as the same command, its 111 window copies read by scripts/drc_windows.py once
-the deck had written them, and the run stopped before the deck; the seed adding the most unchecked windows was then
-run in full. 37 seeds were run so (39, 40, 41, 43, 44, 49, 52, 59, 61, 62, 70, 73, 75, 79, 80, 81, 82, 84, 86, 90, 92,
-94, 99, 100, 101, 109, 114, 123, 125, 129, 130, 131, 134, 140, 148, 157 and 176), two at a time, 5 to 25 minutes
-each: every one PASS, 0 markers beyond the stock classes, each drawing the same windows as its screening. Each run's
-windows were kept as a list (``drc_windows.py --list``) and its 0.8 GB of copies deleted. With the default draw, 75
-draws covered 497 of the 551 windows; 54 were never checked, of which 14 lie wholly inside an SRAM's outline and 40
-lie at the SRAM rows' edges, along the die's north and south edges and beside the kernel tables (map in
+time, 5 to 9 minutes each: every draw PASS, 0 markers beyond the stock classes (seed 35 was run again, since its window
+files had been deleted). The draws favour windows with many standard cells: after these 38 draws the windows left
+unchecked lay at the SRAM rows' edges, inside SRAM outlines and over the kernel tables, and at the rate at which such
+windows had been drawn, a few hundred draws more would be needed. The following seeds were therefore chosen: each of
+seeds 39 to 200 was started as the same command, its 111 window copies read by scripts/drc_windows.py once the deck had
+written them, and the run stopped before the deck; the seed adding the most unchecked windows was then run in full. 45
+seeds were run so (39, 40, 41, 43, 44, 49, 52, 59, 61, 62, 70, 73, 75, 79, 80, 81, 82, 84, 86, 87, 89, 90, 92, 94, 96,
+99, 100, 101, 103, 107, 109, 113, 114, 123, 125, 129, 130, 131, 134, 140, 148, 157, 176, 177 and 196), two at a time, 5
+to 25 minutes each: every one PASS, 0 markers beyond the stock classes, each drawing the same windows as its screening.
+Each run's windows were kept as a list (``drc_windows.py --list``) and its 0.8 GB of copies deleted. With the default
+draw, 83 draws covered 507 of the 551 windows; 44 were never checked, of which 11 lie wholly inside an SRAM's outline
+and 33 lie at the SRAM rows' edges, along the die's north and south edges and beside the kernel tables (map in
 r12_route/drc_windows.txt). DRC is therefore not clean on every window.
