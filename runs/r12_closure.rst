@@ -298,4 +298,16 @@ to 25 minutes each: every one PASS, 0 markers beyond the stock classes, each dra
 Each run's windows were kept as a list (``drc_windows.py --list``) and its 0.8 GB of copies deleted. With the default
 draw, 83 draws covered 507 of the 551 windows; 44 were never checked, of which 11 lie wholly inside an SRAM's outline
 and 33 lie at the SRAM rows' edges, along the die's north and south edges and beside the kernel tables (map in
-r12_route/drc_windows.txt). DRC is therefore not clean on every window.
+r12_route/drc_windows.txt). DRC was therefore not yet clean on every window at that point.
+
+The same screening was then carried on over seeds 201 to 722 (with seeds 39 to 200 screened before, 685 screening
+runs in all; a few seeds near 237 were stopped before their draw was read and are not counted), up to eight screening
+runs and two full runs at a time. The screening runs' own window processes, which the deck starts in sessions of their
+own, were first found still running after their screening run had been stopped; they were then ended with it. 33 more
+seeds were run in full (118, 120, 127, 128, 137, 154, 162, 165, 166, 171, 175, 194, 204, 228, 229, 236, 242, 243, 245,
+253, 254, 262, 271, 293, 314, 325, 338, 340, 415, 420, 530, 623 and 667), 5 to 17 minutes each: every one PASS, 0
+markers beyond the stock classes (45,358 to 50,039 stock markers, not judged), each drawing the same windows as its
+screening, and every report naming the same GDS (sha256 9df53278...). With the default draw, the 116 draws (default and
+seeds 2 to 38, 39 to 667 as listed in r12_route/drc_windows.txt) cover all 551 windows at least once, the last two
+(columns 9 and 14 of rows 2 and 1, wholly inside SRAM outlines) drawn by seeds 667 and 623. Each window is so checked by
+sign-off's deck on r12's GDS; no single run checks them all, and ``make signoff`` still draws its own 111.

@@ -28,7 +28,8 @@ timing models as the check read them): the causes and fixes are in [runs/r12_clo
 the rest of r12's record. What changed from r11: the lane clocks take their insertion at the root, as hclk does, in place
 of delayed FIFO entry gates (lane skew at most 27.5 ps at SS, against 102.8 in r11), and the ECO round swaps threshold
 flavours only (hold misses and one slew driver closed without new wiring), since the placement round's incremental
-detailed route stopped with DRT-1231. DRC is the one target not checked in full (507 of 551 windows): see Open items.
+detailed route stopped with DRT-1231. DRC has been run on every one of the die's 551 windows at least once (the default
+draw and 115 seeds on r12's GDS, all PASS; runs/r12_closure.rst, DRC draws).
 
 ## Targets and results
 
@@ -58,7 +59,7 @@ figures are estimates.
 | Power | estimate | 145.1 mW at TT on the workload run |
 | Scan | 24 chains, one domain each, at most 640 flops, flushed | 24 chains of 88 to 617 flops, all 13,896 flops; flush passes on the final netlist (`make scan-flush`, [log](runs/r12_route/scan_flush.txt)) |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the final netlist (`make reset-x reset-x-netlist`) |
-| DRC | no class of error beyond a stock block's | 0 markers beyond the stock classes on every draw run on r12 (the default and 82 seeds, 111 windows each); 507 of the die's 551 windows checked at least once, 44 never ([map](runs/r12_route/drc_windows.txt)) |
+| DRC | no class of error beyond a stock block's | 0 markers beyond the stock classes on every draw run on r12's GDS (the default and 115 seeds, 111 windows each, all SIGNOFF drc PASS); every one of the die's 551 windows checked at least once ([map](runs/r12_route/drc_windows.txt)) |
 | LVS, equivalence, RTL match, gate-level bench | pass | pass (LVS traces the GDS's metal to the cells' pins, since the kit has no LVS deck; the SRAMs are black boxes by their LEF pins) |
 | Crossings | every crossing by a listed scheme | pass, the register handshake's toggles held to four stages |
 | Coverage and mutants | 90% lines and branches; 85% and 70% mutants | 99.8% and 99.9%; 96.7% (29 of 30) and 100% (20 of 20) |
@@ -99,13 +100,6 @@ when the content of its inputs changes.
 
 ## Open items
 
-- DRC is not checked on every window. Sign-off's deck checks 111 of the die's 551 windows on each run, drawn by seed,
-  and the draws pick windows with few standard cells seldom. On r12's GDS the default draw and 82 seeds (2 to 38, and
-  45 more chosen from the draws of seeds 39 to 200 as those that reach unchecked windows) all passed, 0 markers beyond
-  the stock classes. Placed on the die by scripts/drc_windows.py, they covered 507 windows; 44 were never checked: 11
-  lie wholly inside an SRAM's outline, and 33 lie at the SRAM rows' edges, along the die's north and south edges and
-  beside the kernel tables ([map](runs/r12_route/drc_windows.txt)). The rest needs more seeds screened and run in the
-  same way (runs/r12_closure.rst, DRC draws).
 - The hrdata output buffers sit far from their north pins: hrdata[0] carries 23.2 fF of wire inside the block and a
   208 ps edge at the pin at SS, within the 0.32 ns slew limit and the port budget, but the chip sees that slow edge.
 - The ECO round now swaps threshold flavours only. The placement form of the round (new buffers, filler put back,
