@@ -3,15 +3,14 @@ Llandovery-TSC integration notes
 
 ``tsc`` is a flat hard block of 288.36 x 181.98 um in ASAP7 with its origin at the lower left corner. Signals route on
 M1 to M7, and M8 and M9 carry only VDD and VSS as a continuation of the chip's grid. Each figure below names the run
-that measured it; the pin and strap tables read the same on r12's database as on r09's. The pin, strap and port-timing
-tables are written by ``scripts/pin_table.tcl`` (from the database) and ``scripts/port_timing.tcl`` (from the timing
+that measured it. The pin, strap and port-timing tables are written by ``scripts/pin_table.tcl`` (from the database) and ``scripts/port_timing.tcl`` (from the timing
 models).
 
 Pins
 ----
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5 on the north and south edges. Positions are
-pin centres along the edge in um (y on the west and east edges, x on the north and south edges), run r09.
+pin centres along the edge in um (y on the west and east edges, x on the north and south edges), run r12.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +327,8 @@ run under the chip's own M8, and the block has no supply shape above M9.
 
 The drop figure assumes the chip's bumps at 50 um pitch in both directions for each rail: 24 VDD bumps at x and y of
 25 + 50k um and 15 VSS bumps offset by half a pitch. Each bump is modelled as source points on the M9 straps under its
-16 um pad (88 points for VDD, 54 for VSS). Static drop is 2.26% (15.8 mV) at TT in run r09 against the specification's
-3% for the block, so the chip's own drop must stay within what is left of its budget. Each SRAM is taken at 2.5 mW, which
+16 um pad (88 points for VDD, 54 for VSS). Static drop is 2.35% (16.5 mV) at TT in run r12's sign-off against the
+specification's 3% for the block, so the chip's own drop must stay within what is left of its budget. Each SRAM is taken at 2.5 mW, which
 is an estimate.
 
 Reserved M7 tracks
@@ -339,10 +338,11 @@ Every third M7 track of the block is reserved for chip nets: 1,502 of 4,506 trac
 of 0.032 um at 0.032 um spacing. The abstract leaves 0.048 um clear on each side of every reserved track and obstructs
 the rest of M7 over the whole block.
 
-In run r09 only 23 reserved tracks were free, because the grid's M6 to M8 landings crossed them. From run r10 the
-landings keep off the reserved tracks, and the floorplan rules check passes on r12's layout (no shape on or beside a
-reserved track). The abstract written from r12 still closes all but 52 of them: the LEF writer merges the landings under
-each M8 strap into one bar across the block. The chip must not route over the block on M7 until the abstract is fixed.
+The layout keeps every shape off the reserved tracks and their keep-outs (floorplan rules check on run r12), and the
+abstract written from r12's database by the views of commit 635e72a leaves all 1,502 of them free (read-back table
+below), so the chip can route over the block on those tracks. In run r09 only 23 were free, because the grid's M6 to M8
+landings crossed them, and r12's first abstract freed only 52, because the LEF writer merged the landings under each M8
+strap into one bar across the block.
 
 Clocks
 ------
@@ -786,7 +786,8 @@ Scan
 ----
 
 Shift mode holds scan_en at 1 and times every scan port with 3.0 ns input and output delay against the test clock.
-The chains are traced from the database by ``tb/scan_chains.tcl`` and were flushed in run r09.
+The chains are traced from the database by ``tb/scan_chains.tcl``, and every chain was flushed on run r12's final
+netlist (``make scan-flush``). A chain of odd length returns its data inverted, since ASAP7's scan flop has only QN.
 
 .. list-table::
    :header-rows: 1
@@ -804,8 +805,8 @@ The chains are traced from the database by ``tb/scan_chains.tcl`` and were flush
    * - 1
      - scan_in[1], scan_out[1]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 2
      - scan_in[2], scan_out[2]
      - core_clk
@@ -824,8 +825,8 @@ The chains are traced from the database by ``tb/scan_chains.tcl`` and were flush
    * - 5
      - scan_in[5], scan_out[5]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 6
      - scan_in[6], scan_out[6]
      - core_clk
@@ -844,8 +845,8 @@ The chains are traced from the database by ``tb/scan_chains.tcl`` and were flush
    * - 9
      - scan_in[9], scan_out[9]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 10
      - scan_in[10], scan_out[10]
      - core_clk
@@ -864,8 +865,8 @@ The chains are traced from the database by ``tb/scan_chains.tcl`` and were flush
    * - 13
      - scan_in[13], scan_out[13]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 14
      - scan_in[14], scan_out[14]
      - core_clk
@@ -921,8 +922,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into the flow's build folder under ``views/``. Each view has its
-own target and reruns only when the hash of its inputs changes. Run times and peak memory are those of run r09's
-database with four threads.
+own target and reruns only when the hash of its inputs changes. Run times and peak memory are those of the views of
+commit 635e72a on run r12's database.
 
 .. list-table::
    :header-rows: 1
@@ -934,34 +935,34 @@ database with four threads.
    * - tsc.v
      - netlist without filler, decap and tap cells
      - views-netlist
-     - 2 s, 0.4 GB
+     - 4 s, 0.4 GB
    * - tsc_physical.v
      - netlist with every cell and the supply pins, for the chip's LVS
      - views-netlist
-     - 3 s, 0.4 GB
+     - 4 s, 0.4 GB
    * - tsc.lef
      - abstract with pins, supply pins on M9 and obstructions on M1 to M9
      - views-lef
-     - 17 s, 0.9 GB
+     - 23 s, 0.9 GB
    * - tsc_SS.spef, tsc_TT.spef, tsc_FF.spef
      - parasitics of each corner
      - views-spef
-     - 27 to 31 s, 0.6 GB each
+     - 29 s, 0.6 GB each
    * - tsc_func.sdc, tsc_shift.sdc
      - the constraints of each mode as read on the final database, with reference pins chosen at SS
      - views-sdc
-     - 37 s, 1.7 GB each
+     - 35 to 38 s, 1.7 GB each
    * - tsc_SS.lib, tsc_TT.lib, tsc_FF.lib
      - timing models of the functional mode, each written with only its corner's libraries
      - views-lib
-     - 50 to 54 s, 1.7 GB each
+     - 43 to 44 s, 1.7 GB each
    * - tsc.gds
      - layout (the flow's gds target)
      - gds
      -
 
-The platform has a single extraction rule set, so the three SPEFs are identical, and in run r09 the SS one equals the
-sign-off's. The timing models are written from the functional constraints without set_driving_cell, because the driver
+The platform has a single extraction rule set, so the three SPEFs are identical, and in run r12 each equals sign-off's
+for its corner. The timing models are written from the functional constraints without set_driving_cell, because the driver
 of the clock port would otherwise be counted into every arc, and without set_load, because a load read with the
 parasitics stayed in them and the writer then counted it twice (run r12's first models: +14 ps at eq_data[0]). The
 written SDC keeps no comments, so the reasons for the exceptions stand in the committed constraints.
