@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/checks.mk
 include tb/checks.mk
+include eco/eco.mk
 
 lock:
 	signoff lock
@@ -22,7 +23,8 @@ bench:
 test: bench
 
 # The whole sign-off: the flow to GDS, the sign-off command in both modes at every corner, then
-# the project's own checks on the final database, each also on a bad copy where it must fail.
+# the project's own checks on the final database, each also on a bad copy where it must fail;
+# then the same for release 1.1's ECO database (eco/eco.mk).
 SIGNOFF_OUT := build/signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -34,6 +36,7 @@ signoff: gds views
 	signoff run signoff/tsc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 	  CHECK_STAGE=final RESET_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:
