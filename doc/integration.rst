@@ -2,15 +2,18 @@ Llandovery-TSC integration notes
 ================================
 
 ``tsc`` is a flat hard block of 288.36 x 181.98 um in ASAP7 with its origin at the lower left corner. Signals route on
-M1 to M7, and M8 and M9 carry only VDD and VSS as a continuation of the chip's grid. Each figure below names the run
-that measured it. The pin, strap and port-timing tables are written by ``scripts/pin_table.tcl`` (from the database) and ``scripts/port_timing.tcl`` (from the timing
+M1 to M7, and M8 and M9 carry only VDD and VSS as a continuation of the chip's grid. Release 1.1 is release 1.0's
+layout (run r12) with a buffer at each hrdata pin, placed and routed by ECO (run r13); its pins, outline, grid and
+clock tree are those of release 1.0. Each figure below names the run that measured it. The pin, strap and port-timing
+tables are written by ``scripts/pin_table.tcl`` (from the database) and ``scripts/port_timing.tcl`` (from the timing
 models).
 
 Pins
 ----
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5 on the north and south edges. Positions are
-pin centres along the edge in um (y on the west and east edges, x on the north and south edges), run r12.
+pin centres along the edge in um (y on the west and east edges, x on the north and south edges), run r12, and the
+table reads the same on run r13's database.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +331,84 @@ run under the chip's own M8, and the block has no supply shape above M9.
 The drop figure assumes the chip's bumps at 50 um pitch in both directions for each rail: 24 VDD bumps at x and y of
 25 + 50k um and 15 VSS bumps offset by half a pitch. Each bump is modelled as source points on the M9 straps under its
 16 um pad (88 points for VDD, 54 for VSS). Static drop is 2.35% (16.5 mV) at TT in run r12's sign-off against the
-specification's 3% for the block, so the chip's own drop must stay within what is left of its budget. Each SRAM is taken at 2.5 mW, which
-is an estimate.
+specification's 3% for the block, so the chip's own drop must stay within what is left of its budget. Run r13's
+drop is the same. The drop rests on the power figure below, and both are estimates, because the SRAMs' power is.
+
+Power
+-----
+
+Sign-off computes power at TT on the workload run of the testbench (25.9 us of traffic), with the routed parasitics,
+per instance, and then adds the SRAMs' power.macro_mw of the sign-off limits, 2.5 mW for each SRAM, on top of what the
+SRAMs' Liberty gives them. Each SRAM is therefore counted at about 5.66 mW (3.16 mW from Liberty, 3.03 of it internal
+power, and 2.5 mW added), both in the power and in the static drop, and not at the specification's 2.5 mW. The figures
+below are run r13's sign-off (run r12's differ by under 0.02 mW in every row).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - SRAMs, from their Liberty
+     - 19
+     - 57.50
+     - 0.05
+     - 2.45
+     - 60.00
+   * - clock tree buffers, inverters and gates
+     - 3,476
+     - 9.18
+     - 4.71
+     - 0.12
+     - 14.01
+   * - flops
+     - 13,896
+     - 12.20
+     - 0.96
+     - 0.05
+     - 13.20
+   * - other logic, taps, filler and decap
+     - 254,977
+     - 4.52
+     - 5.26
+     - 0.13
+     - 9.91
+   * - hold buffers
+     - 10,859
+     - 0.25
+     - 0.26
+     - 0.00
+     - 0.51
+   * - hrdata pin buffers (release 1.1)
+     - 32
+     - 0.00
+     - 0.00
+     - 0.00
+     - under 0.01
+   * - sum of the instances
+     - 
+     - 83.64
+     - 11.24
+     - 2.76
+     - 97.64
+   * - power.macro_mw, 19 x 2.5 mW
+     - 
+     - 
+     - 
+     - 
+     - 47.50
+   * - sign-off's power
+     - 
+     - 
+     - 
+     - 
+     - 145.14
+
+The standard cells' own power is 37.64 mW. The SRAMs' Liberty is a typical-only abstract, so the SRAM rows and the
+totals are estimates.
 
 Reserved M7 tracks
 ------------------
@@ -338,11 +417,11 @@ Every third M7 track of the block is reserved for chip nets: 1,502 of 4,506 trac
 of 0.032 um at 0.032 um spacing. The abstract leaves 0.048 um clear on each side of every reserved track and obstructs
 the rest of M7 over the whole block.
 
-The layout keeps every shape off the reserved tracks and their keep-outs (floorplan rules check on run r12), and the
-abstract written from r12's database by the views of commit 635e72a leaves all 1,502 of them free (read-back table
-below), so the chip can route over the block on those tracks. In run r09 only 23 were free, because the grid's M6 to M8
-landings crossed them, and r12's first abstract freed only 52, because the LEF writer merged the landings under each M8
-strap into one bar across the block.
+The layout keeps every shape off the reserved tracks and their keep-outs (floorplan rules check on runs r12 and r13),
+and the abstracts written from r12's database by the views of commit 635e72a and from r13's leave all 1,502 of them
+free (read-back table below), so the chip can route over the block on those tracks. In run r09 only 23 were free,
+because the grid's M6 to M8 landings crossed them, and r12's first abstract freed only 52, because the LEF writer
+merged the landings under each M8 strap into one bar across the block.
 
 Clocks
 ------
@@ -350,7 +429,10 @@ Clocks
 Insertion and skew are measured by the clock report over every flop and SRAM clock pin, from the clock port, with
 extracted parasitics and no derates (run r12). Each lane's root and hclk's root carry a chain of BUFx4 buffers that
 brings their mean arrival at SS near core_clk's, so that the test clock meets trees of about equal insertion in shift
-mode; a top that balances these clocks against its own should count from these figures.
+mode; a top that balances these clocks against its own should count from these figures. In run r13 (release 1.1)
+core_clk reads 71.8 ps of skew and 319.8 ps of insertion at SS (53.5 and 209.4 ps at FF), and hclk's latest sink 287.5
+ps at SS (189.6 ps at FF), because one hclk leaf net and some wires beside core_clk's were rerouted by the ECO; every
+other figure of the table is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +524,8 @@ Port timing at the pin
 The figures come from the timing models, with an ideal clock edge at the clock pin and no input slew. A
 clock-to-output figure is read at 5 fF outside the block plus the output pin's own capacitance, as a timer adds them
 (see Using the timing models). Setup and hold are the times before and after that edge at which a data pin must be stable (a negative setup
-means the data may arrive after the edge), and the ranges run over the bits and both data edges (run r12).
+means the data may arrive after the edge), and the ranges run over the bits and both data edges (run r13, the views
+of release 1.1's database).
 
 .. list-table::
    :header-rows: 1
@@ -492,117 +575,117 @@ means the data may arrive after the edge), and the ranges run over the bits and 
    * - haddr
      - hold
      - hclk
-     - 40.0 to 173.7
-     - 49.5 to 138.6
-     - 57.8 to 122.1
+     - 39.4 to 185.9
+     - 49.4 to 149.3
+     - 59.5 to 131.8
    * - haddr
      - setup
      - hclk
-     - -20.4 to 175.2
-     - -38.0 to 86.4
-     - -48.5 to 35.8
+     - -24.2 to 177.1
+     - -40.6 to 88.1
+     - -50.6 to 36.9
    * - hrdata
      - clock-to-output
      - hclk
-     - 408.3 to 635.7
-     - 308.1 to 457.4
-     - 252.0 to 355.1
+     - 463.3 to 654.5
+     - 347.1 to 470.6
+     - 279.7 to 365.3
    * - hready
      - hold
      - hclk
-     - 151.4 to 162.7
-     - 129.4 to 136.1
-     - 116.7 to 123.5
+     - 153.9 to 165.4
+     - 131.4 to 138.7
+     - 118.3 to 125.2
    * - hready
      - setup
      - hclk
-     - -17.7 to -7.2
-     - -29.8 to -23.1
-     - -34.2 to -31.9
+     - -12.3 to 0.8
+     - -34.8 to -29.4
+     - -39.5 to -36.4
    * - hreadyout
      - clock-to-output
      - hclk
-     - 403.3 to 406.6
-     - 301.6 to 302.7
-     - 244.3 to 244.4
+     - 410.9 to 413.8
+     - 307.0 to 308.0
+     - 248.1 to 248.2
    * - hresetn
      - hold
      - hclk
-     - 147.5 to 161.8
-     - 121.7 to 137.9
-     - 112.9 to 126.4
+     - 158.3 to 172.4
+     - 130.8 to 144.5
+     - 120.5 to 130.4
    * - hresetn
      - setup
      - hclk
-     - 298.4 to 315.6
-     - 191.4 to 200.7
-     - 126.2 to 134.9
+     - 280.2 to 301.3
+     - 175.8 to 189.8
+     - 112.7 to 125.7
    * - hresp
      - clock-to-output
      - hclk
-     - 453.8 to 456.6
-     - 333.8 to 334.8
-     - 264.8 to 265.0
+     - 458.7 to 461.5
+     - 337.2 to 338.2
+     - 267.3 to 267.5
    * - hsel
      - hold
      - hclk
-     - 155.8 to 165.1
-     - 132.8 to 137.8
-     - 119.5 to 124.8
+     - 158.2 to 167.6
+     - 134.5 to 140.2
+     - 120.9 to 126.3
    * - hsel
      - setup
      - hclk
-     - -21.8 to -8.7
-     - -31.4 to -24.4
-     - -35.7 to -33.1
+     - -14.0 to -3.1
+     - -37.6 to -30.5
+     - -40.7 to -37.4
    * - hsize
      - hold
      - hclk
-     - 44.4 to 70.1
-     - 52.8 to 72.7
-     - 60.6 to 78.5
+     - 43.7 to 70.8
+     - 52.6 to 74.5
+     - 62.2 to 79.7
    * - hsize
      - setup
      - hclk
-     - -3.3 to 56.0
-     - -25.4 to 7.2
-     - -38.4 to -19.8
+     - -7.0 to 51.7
+     - -27.8 to 4.5
+     - -40.3 to -21.5
    * - htrans
      - hold
      - hclk
-     - 159.4 to 167.1
-     - 135.5 to 139.3
-     - 121.9 to 125.9
+     - 161.7 to 169.6
+     - 137.2 to 141.6
+     - 123.2 to 127.4
    * - htrans
      - setup
      - hclk
-     - -23.7 to -7.5
-     - -31.1 to -23.7
-     - -35.4 to -32.7
+     - -14.1 to -4.9
+     - -37.3 to -29.9
+     - -40.5 to -37.0
    * - hwdata
      - hold
      - hclk
-     - 23.9 to 201.2
-     - 20.5 to 160.3
-     - 29.4 to 138.3
+     - 25.0 to 217.4
+     - 21.2 to 173.9
+     - 29.9 to 150.0
    * - hwdata
      - setup
      - hclk
-     - -162.8 to 21.6
-     - -131.4 to 12.5
-     - -115.3 to 0.3
+     - -178.1 to 20.6
+     - -144.6 to 11.9
+     - -126.7 to -0.2
    * - hwrite
      - hold
      - hclk
-     - 149.2 to 170.6
-     - 122.0 to 137.4
-     - 106.3 to 119.0
+     - 143.6 to 166.1
+     - 117.8 to 133.6
+     - 102.8 to 115.6
    * - hwrite
      - setup
      - hclk
-     - -136.1 to -119.7
-     - -112.9 to -102.4
-     - -98.1 to -90.8
+     - -131.2 to -114.0
+     - -108.9 to -98.2
+     - -94.6 to -87.4
    * - rx_data0
      - hold
      - rx_clk0
@@ -749,9 +832,14 @@ means the data may arrive after the edge), and the ranges run over the bits and 
      - -90.7 to -83.6
 
 The models carry no OCV derate, so the chip applies its own to the block's arcs. Each output has one clock-to-output table,
-the late one, which is used for hold as well. In run r12 the early figure in the layout lies up to 16.9 ps (SS) and
-9.8 ps (FF) below the model at the east port and up to 11.6 ps (SS) below it at hrdata[0], so hold at the outputs must
+the late one, which is used for hold as well. In run r13 the early figure in the layout lies up to 16.9 ps (SS) and
+9.8 ps (FF) below the model at the east port and up to 13.0 ps (SS) below it at hrdata[0], so hold at the outputs must
 be checked with that margin or with the block's netlist and SPEF.
+
+Against release 1.0 (run r12), hrdata's clock-to-output at SS moves from 408.3 to 635.7 ps to 463.3 to 654.5 ps in
+the models, because each bit now passes its pin buffer, and its edge at the pin falls from up to 208 ps to at most 37 ps
+at SS. The registers on one hclk leaf net, rerouted by the ECO, see their clock a few ps later, which moves hreadyout
+and hresp by up to 7.6 ps and the setup and hold of the AHB inputs by up to 18 ps.
 
 Resets
 ------
@@ -922,8 +1010,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into the flow's build folder under ``views/``. Each view has its
-own target and reruns only when the hash of its inputs changes. Run times and peak memory are those of the views of
-commit 635e72a on run r12's database.
+own target and reruns only when the hash of its inputs changes. ``make eco-views`` writes release 1.1's views from the
+ECO database into build/eco/views by the same targets. Run times and peak memory are those of the views of commit
+635e72a on run r12's database.
 
 .. list-table::
    :header-rows: 1
@@ -973,13 +1062,13 @@ Using the timing models
 - Time the model with propagated clocks. Its clock-to-output arcs count from the edge at the block's clock pin and
   include the block's own tree; its min and max clock-tree-path arcs give that tree. With ideal clocks, OpenSTA takes
   the tree path out of the clock-to-output arcs (a trial on run r12's SS model gave hrdata[0] 198.5 ps in place of 480).
-- Each output pin carries the capacitance of its net inside the block (up to 23.2 fF on hrdata; 0.4 fF on eq_data[0]),
-  and the arcs' load axis is the total load at the block's output driver. A timer that adds the pin's capacitance to the
-  net's load, as OpenSTA does, gets the layout's figure; one that reads the table at the outside load alone is early by
-  the block's own wire (46.5 ps at hrdata[0], SS).
+- Each output pin carries the capacitance of its net inside the block (up to 4.4 fF on hrdata in run r13, against 23.2
+  fF in run r12; 0.4 fF on eq_data[0]), and the arcs' load axis is the total load at the block's output driver. A
+  timer that adds the pin's capacitance to the net's load, as OpenSTA does, gets the layout's figure; one that reads
+  the table at the outside load alone is early by the block's own wire (46.5 ps at hrdata[0] at SS in run r12).
 - Each arc has the late figure only, so a hold check at the chip against a clock-to-output uses the late figure: the
-  layout's early figure lies 10.5 to 16.9 ps below it at SS and 4.2 to 9.8 ps at FF at the five ports read back below
-  (run r12). Leave that margin at the outputs' hold checks, or time them with the netlist and SPEF.
+  layout's early figure lies 10.1 to 16.9 ps below it at SS and 5.1 to 9.8 ps at FF at the five ports read back below
+  (run r13). Leave that margin at the outputs' hold checks, or time them with the netlist and SPEF.
 
 Read-back checks
 ----------------
@@ -998,7 +1087,9 @@ eq_valid moved by 1 um, and passes only when each check fails on its copy.
      - Run r09
      - Run r12, first views
      - Run r12, views of commit 635e72a
+     - Run r13, release 1.1
    * - size, the 473 signal pins (shape, layer, edge), the M9 supply straps, obstructions on M1 to M7
+     - pass
      - pass
      - pass
      - pass
@@ -1006,7 +1097,9 @@ eq_valid moved by 1 um, and passes only when each check fails on its copy.
      - fail, 23 of 1,502
      - fail, 52 of 1,502
      - pass, 1,502 of 1,502
+     - pass, 1,502 of 1,502
    * - other M7 tracks obstructed, every M7 supply shape of the layout under an obstruction
+     - pass
      - pass
      - pass
      - pass
@@ -1014,9 +1107,11 @@ eq_valid moved by 1 um, and passes only when each check fails on its copy.
      - pass, largest difference +13.3 ps at SS (eq_data[0]), table read at 5 fF
      - fail at hrdata[0] (-46.5 ps at SS), table read at 5 fF
      - pass, model in a wrapper, largest difference -2.3 ps (hrdata[0] fall, FF)
+     - pass, model in a wrapper, largest difference -1.1 ps (hrdata[0] rise, SS, TT and FF)
    * - setup and hold at rx_data0[0], rx_data0[63], rx_valid3, rx_rst_n2 (SS, TT, FF)
      - pass, within 0.1 ps
      - not read out in the session
+     - pass, within 0.1 ps
      - pass, within 0.1 ps
 
 Not compared: inputs whose budget counts from the mean clock arrival (AHB inputs, eq_ready, core_rst_n), the model's
@@ -1029,5 +1124,5 @@ Estimates
 
 The SRAMs have a typical view only. These figures rest on it and are estimates: setup and hold of every path into or out
 of the 19 SRAMs at SS and FF (their delays carry a 10% derate in the sign-off constraints, and none in the timing models),
-the SRAM clock pins' part of the core_clk insertion and skew, and the static drop and power, which take each SRAM at
-2.5 mW. No port arc passes through an SRAM.
+the SRAM clock pins' part of the core_clk insertion and skew, and the static drop and power, which count each SRAM
+at about 5.66 mW (see Power). No port arc passes through an SRAM.
