@@ -160,7 +160,9 @@ mostly from the read multiplexer's depth, which the ECO does not touch. hreadyou
 at SS although their cells did not: their registers hang on hclk_leaf_net_111920, one of the 19 nets with M2 over a
 new buffer, whose new route is longer. core_clk's latest sink moved by 3.4 ps at SS; its cause was not traced.
 
-``signoff run signoff/tsc_eco.toml --record`` gave SIGNOFF PASS with 29 checks (r13_eco/signoff_summary.txt).
+``signoff run signoff/tsc_eco.toml --record`` gave SIGNOFF PASS with 29 checks (r13_eco/signoff_summary.txt), and
+``signoff run signoff/tsc_eco.toml --release`` at commit ffe388a gave SIGNOFF PASS with 30 checks, record included
+(r13_eco/release_summary_ffe388a.txt).
 Every own check passed on the ECO database and failed on its bad copy: clock, Gray bus and cell reports, floorplan and
 scan rules against release 1.0's floorplan, scan flush and four-state reset on the ECO netlist, the views' read-back
 (``make views-check`` on the views rebuilt from the ECO database), and the port edge check, whose bad copy is release
@@ -184,5 +186,9 @@ What failed or went unchecked
 - The first [frozen] table listed filler under except; sign-off does not count filler as moved, and failed the unused
   entry, so it was removed.
 - Why the saved wiring reads as faulty to the router, and why one pin had no access point in r12, were not traced.
+- Sign-off's DRC ran its default draw on the ECO's GDS (111 of 551 windows, 5 of them in the region routed by the
+  ECO); no further seeds were run. In its place, ``drt::check_drc -box`` over x 97 to 273 um and y 150 to 182 um found
+  no violation on the ECO database (11 s, 4.7 GB), as on r12's; the same command found r12's 13 known markers in a
+  box at the west edge, so the box is read as given.
 - The scratch route's obstructions stop 10 um outside the touched nets' pins; the block's routing outside that region
   is closed to the router, so nothing there can be touched.

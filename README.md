@@ -13,31 +13,34 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 [doc/design_review.rst](doc/design_review.rst), the implementation in [doc/implementation.rst](doc/implementation.rst),
 the notes for chip integration in [doc/integration.rst](doc/integration.rst), and the runs in [runs/runs.rst](runs/runs.rst).
 
-**Status: release 1.0 at commit f542432, from run r12.** Run r12 is the whole flow from synthesis, built by make in a
-clean clone with an empty build folder. The hand-off views were then rewritten from its final database by the views
-scripts of commit 635e72a (the flow's stages did not rerun; their inputs' hashes were unchanged), and
-`make signoff THREADS=12 SIGNOFF_ARGS=--record` in the clean clone at commit 87e582c gave SIGNOFF PASS in both modes at
-SS, TT and FF (28 checks pass; frozen, antenna, rebuilt, levels, faults and record are not applicable, record because
-that run wrote it; the figures it wrote equal those of runs/signoff.csv as committed), and every own check on the final
-database passed and failed on its bad copy: clock, Gray bus and cell reports, floorplan and scan rules, scan flush,
-four-state reset on the RTL and the netlist, and the hand-off views' read-back. `signoff run signoff/tsc.toml --release` in
-the clean clone at commit f542432, on the same build, gave SIGNOFF PASS with 29 checks, record included
-([summary](runs/r12_route/release_summary_f542432.txt)). The views' first form failed
-their read-back (52 of 1,502 reserved M7 tracks free in the abstract; hrdata[0]'s clock-to-output 46.5 ps early in the
-timing models as the check read them): the causes and fixes are in [runs/r12_closure.rst](runs/r12_closure.rst), with
-the rest of r12's record. What changed from r11: the lane clocks take their insertion at the root, as hclk does, in place
-of delayed FIFO entry gates (lane skew at most 27.5 ps at SS, against 102.8 in r11), and the ECO round swaps threshold
-flavours only (hold misses and one slew driver closed without new wiring), since the placement round's incremental
-detailed route stopped with DRT-1231. DRC has been run on every one of the die's 551 windows at least once (the default
-draw and 115 seeds on r12's GDS, all PASS; runs/r12_closure.rst, DRC draws).
+**Status: release 1.1, the design, scripts and sign-off configuration of commit ffe388a (later commits change documents
+and records only).** Release 1.1 is release 1.0's database (run r12) with a BUFx4f at each of the 32 hrdata pins, added
+by an ECO (run r13, [runs/r13_eco.rst](runs/r13_eco.rst)): the scripts in eco/ place the buffers in the channel beside
+the SRAM under the pins, legalize them with every other cell locked, replace filler only there, and route only the 83
+nets they touch. hrdata's edge at its pins falls from up to 208 ps to at most 37 ps at SS. `signoff run
+signoff/tsc_eco.toml --record` on the ECO database gave SIGNOFF PASS in both modes at SS, TT and FF with 29 checks,
+[frozen] included (ports, pins, pin order, outline, clock tree, logic and placement unchanged; 32 cells added, none
+moved, 82 nets rerouted), and every own check passed on the ECO database and failed on its bad copy, the views rebuilt
+from it included. `signoff run signoff/tsc_eco.toml --release` at commit ffe388a on that database gave SIGNOFF PASS with 30 checks,
+record included ([summary](runs/r13_eco/release_summary_ffe388a.txt)).
+CLEAN_RUN_SENTENCE
+
+Release 1.0 is commit f542432, run r12: the whole flow from synthesis in a clean clone, SIGNOFF PASS in both modes at
+every corner ([summary](runs/r12_route/signoff_summary_87e582c.txt)), `signoff run signoff/tsc.toml --release` PASS
+with 29 checks ([summary](runs/r12_route/release_summary_f542432.txt)), and its record in
+[runs/r12_closure.rst](runs/r12_closure.rst). Release 1.1's RTL and flow scripts are release 1.0's, so `make signoff`
+in a clean checkout of either commit rebuilds release 1.0's database and signs it off; at release 1.1 it then applies
+the ECO and signs the ECO database off. DRC has been run on every one of the die's 551 windows of release 1.0's GDS at
+least once (the default draw and 115 seeds, all PASS; runs/r12_closure.rst, DRC draws); release 1.1's GDS has had the
+default draw.
 
 ## Targets and results
 
 Figures are from run r12 (RTL at commit 3edbb00, flow at commit 14ec42d, the whole flow from synthesis in a clean
 clone, ECO round by threshold flavour) and its sign-off runs (`make signoff SIGNOFF_ARGS=--record` at commits 14ec42d and
-87e582c, which wrote the same figures) unless a row says otherwise; the bench figures are sign-off's bench runs on the RTL. Timing through an SRAM rests on the SRAMs'
-typical-only Liberty with a 10% derate, and power and IR drop on the specification's 2.5 mW for each SRAM, so those
-figures are estimates.
+87e582c, which wrote the same figures) unless a row says otherwise; the bench figures are sign-off's bench runs on the RTL. Release 1.1's
+figures follow the table. Timing through an SRAM rests on the SRAMs' typical-only Liberty with a 10% derate, and power
+and IR drop on the SRAMs' Liberty plus the 2.5 mW that sign-off adds for each, so those figures are estimates.
 
 | Target | Requirement | Result |
 |---|---|---|
@@ -56,7 +59,7 @@ figures are estimates.
 | Utilization | 53% at the floorplan | 52.9% at the floorplan, 57.0% routed (sign-off's count) |
 | Routing | M1 to M7 signals, every third M7 track reserved, M8 and M9 power only | 738,054 um of wire, 311 um on M7, none on M8 and M9; no shape on or beside a reserved track (`make check-floorplan`); no overflow; router violations 0 |
 | Static IR drop | 3% per rail | at most 2.35% (16.5 mV) at typical, bump model of the plan |
-| Power | estimate | 145.1 mW at TT on the workload run |
+| Power | estimate | 145.1 mW at TT on the workload run: 37.6 mW of standard cells, 60.0 mW of the 19 SRAMs from their Liberty, and 47.5 mW that sign-off adds as power.macro_mw (2.5 mW for each SRAM), so each SRAM counts at about 5.66 mW ([Power](doc/integration.rst)) |
 | Scan | 24 chains, one domain each, at most 640 flops, flushed | 24 chains of 88 to 617 flops, all 13,896 flops; flush passes on the final netlist (`make scan-flush`, [log](runs/r12_route/scan_flush.txt)) |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the final netlist (`make reset-x reset-x-netlist`) |
 | DRC | no class of error beyond a stock block's | 0 markers beyond the stock classes on every draw run on r12's GDS (the default and 115 seeds, 111 windows each, all SIGNOFF drc PASS); every one of the die's 551 windows checked at least once ([map](runs/r12_route/drc_windows.txt)) |
@@ -65,6 +68,30 @@ figures are estimates.
 | Coverage and mutants | 90% lines and branches; 85% and 70% mutants | 99.8% and 99.9%; 96.7% (29 of 30) and 100% (20 of 20) |
 | Hand-off views | read back against the layout | pass on r12 with the views of commit 635e72a: 1,502 of 1,502 reserved M7 tracks free in the abstract, pins and straps as placed; the models' clock-to-output within 2.3 ps of the layout at SS, TT and FF, lane setup and hold within 0.1 ps (`make views-check`, [excerpt](runs/r12_route/views_check.txt)) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS on r12 (`make signoff SIGNOFF_ARGS=--record` at commit 87e582c); `signoff run signoff/tsc.toml --release` at commit f542432: SIGNOFF PASS, 29 checks ([summary](runs/r12_route/release_summary_f542432.txt)); at 1c1a5cf, with the first views, it passed too |
+
+## Release 1.1 against release 1.0
+
+Sign-off figures from `signoff run signoff/tsc.toml` on r12 and `signoff run signoff/tsc_eco.toml --record` on r13;
+edges and clock-to-output from `make port-edges` (scripts/port_edges.tcl, 5 fF outside load, sign-off constraints) on
+each database with its views' SPEF, over the bits and both edges. The ECO's own targets are an edge of at most 80 ps at
+every functional output's pin at SS and no standard cell other than filler moved.
+
+| Figure | Release 1.0 (r12) | Release 1.1 (r13) |
+|---|---|---|
+| hrdata edge at the pin, SS / TT / FF | 40.3-207.8 / 29.4-152.4 / 23.4-124.5 ps | 25.8-36.8 / 19.0-25.8 / 15.4-21.1 ps |
+| worst edge of any functional output at SS (target 80 ps) | 207.8 ps (hrdata[0]), 21 bits over | 56.0 ps (hreadyout, not changed by the ECO) |
+| hrdata clock-to-output, SS / TT / FF | 437.5-673.3 / 331.2-484.5 / 271.8-376.1 ps | 492.1-693.4 / 368.5-498.6 / 296.9-387.2 ps |
+| hrdata spread, SS / TT / FF | 235.9 / 153.2 / 104.3 ps | 201.3 / 130.1 / 90.3 ps |
+| hreadyout, hresp clock-to-output at SS | 428.9-432.5, 482.1-485.0 ps | 437.0-440.1, 487.3-490.2 ps |
+| eq_data, eq_valid | edges at most 42.5 ps at SS | unchanged |
+| setup, func SS / TT / FF | +6.97 / +214.87 / +275.95 ps | +6.97 / +214.36 / +275.74 ps |
+| hold, func SS / TT / FF | +19.85 / +12.61 / +5.21 ps | unchanged |
+| hold, shift SS / TT / FF | +5.55 / +5.58 / +2.03 ps | +5.31 / +5.73 / +2.26 ps |
+| cells added, moved, resized, removed (sign-off [frozen]) | | 32, 0, 0, 0; 121 filler cells replaced in the window |
+| nets rerouted (sign-off) | | 82 |
+| core_clk skew and insertion at SS | 68.3, 316.4 ps | 71.8, 319.8 ps |
+| power, static drop | 145.13 mW, 2.35% | 145.14 mW, 2.35% |
+| ECO run time | | 3.7 minutes (placement 112 s, scratch route 85 s, splice 24 s), peak 5.8 GB |
 
 ## RTL freeze
 
@@ -88,8 +115,10 @@ models with it), and GNU make. The ASAP7 platform is read where it is installed
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`; the flow through global placement with `signoff run --early` and the floorplan and scan rules (also on a copy with one macro flipped, where they must fail); the four-state reset bench, the scan flush on the placed netlist and the cell report, each also on a bad copy |
 | `make sim` | the twelve bench runs in Verilator, outside sign-off |
 | `make cases` | regenerates tests/cases from the reference model (model/gen_cases.py) |
-| `make place`, `make cts`, `make route`, `make eco`, `make gds` | the flow to each stage, in build/flow |
-| `make signoff` | the flow to GDS, `signoff run signoff/tsc.toml` in both modes, and every own check below on the final database |
+| `make place`, `make cts`, `make route`, `make eco`, `make gds` | the flow to each stage, in build/flow (release 1.0's database) |
+| `make eco-gds`, `make eco-views` | release 1.1's ECO on release 1.0's final database, and its views, in build/eco |
+| `make signoff` | the flow to GDS, `signoff run signoff/tsc.toml` in both modes, and every own check below on the final database; then the ECO, `signoff run signoff/tsc_eco.toml` and every own check on the ECO database (`make eco-signoff`) |
+| `make port-edges` | each functional output's edge and clock-to-output at its pin at SS (`-fault`: must fail on release 1.0's database) |
 | `make clock-report gray-report cell-report` | skew and insertion per domain, the Gray bus report, SLVT share and utilization |
 | `make scan-flush reset-x check-floorplan` | scan flush through all 24 chains, four-state reset simulation, floorplan and scan rules |
 | `make bench` | `signoff run --only lock,design,bench` |
@@ -100,11 +129,18 @@ when the content of its inputs changes.
 
 ## Open items
 
-- The hrdata output buffers sit far from their north pins: hrdata[0] carries 23.2 fF of wire inside the block and a
-  208 ps edge at the pin at SS, within the 0.32 ns slew limit and the port budget, but the chip sees that slow edge.
-- The ECO round now swaps threshold flavours only. The placement form of the round (new buffers, filler put back,
-  touched nets rerouted) stopped in r12's detailed route with DRT-1231 on a pin it had not touched, after visiting the
-  whole die; a miss that no flavour swap can close would need that form back with the router's failure solved.
+- The flow's own ECO round (release 1.0) still swaps threshold flavours only. The placement form that works is release
+  1.1's (eco/): its router reads r12's saved wiring with 1,170 faults between shapes of single nets, so it routes the
+  touched nets in a scratch copy with all other wiring held fixed. Why the saved wiring reads so, and why r12's
+  incremental route found a pin without an access point, were not traced.
+- hrdata's clock-to-output grew by 11 to 64 ps at SS with the pin buffers (2 ns budget), and its spread, which comes
+  from the read multiplexer, is still 201 ps at SS.
+- The ECO rerouted one hclk leaf net, whose M2 crossed a new buffer: hreadyout and hresp moved by up to 7.6 ps and the
+  AHB inputs' setup and hold by up to 18 ps in the models. core_clk's latest sink moved by 3.4 ps; its cause was not
+  traced.
+- Release 1.1's GDS has had sign-off's default DRC draw only (111 of 551 windows, 5 of them in the windows that the ECO's
+  routed, x 97 to 273 um and y 150 to 182 um). The router's own check on that region of the ECO database finds no
+  violation, as on release 1.0's (runs/r13_eco.rst).
 - Margins are thin: setup +7.0 ps at SS, shift hold +2.0 ps at FF (sign-off, r12).
 - One mutant survives (bit 25 of the slope quotient), which can change no output; the specification gives the bound.
 - The cell count is 93,495 before filler in r12 (76,926 after synthesis) against a plan of about 50,000. The leakage corrector, rotator
