@@ -138,7 +138,7 @@ when the content of its inputs changes.
 - The ECO rerouted one hclk leaf net, whose M2 crossed a new buffer: hreadyout and hresp moved by up to 7.6 ps and the
   AHB inputs' setup and hold by up to 18 ps in the models. core_clk's latest sink moved by 3.4 ps; its cause was not
   traced.
-- Release 1.1's GDS has had sign-off's default DRC draw only (111 of 551 windows, 5 of them in the windows that the ECO's
+- Release 1.1's GDS has had sign-off's default DRC draw only (111 of 551 windows, 5 of them reaching the region that the ECO
   routed, x 97 to 273 um and y 150 to 182 um). The router's own check on that region of the ECO database finds no
   violation, as on release 1.0's (runs/r13_eco.rst).
 - Margins are thin: setup +7.0 ps at SS, shift hold +2.0 ps at FF (sign-off, r12).
