@@ -157,6 +157,18 @@ in r12 stopped by the router itself after 55 minutes with DRT-1231 on a scan ena
 touched, with about 1,000 violations from its reading of the saved route. The flavour round covers what r12 needed (three
 hold misses and one slew driver); a miss that no flavour swap can close would need the placement form back, with the
 router's failure solved first.
+
+A late change is made as an ECO on the final database of the release it changes, by the scripts in eco/ and
+``make eco-gds``, which write build/eco (release 1.1: a BUFx4f at each hrdata pin). pin_buffers.tcl adds the cells,
+connects them, places each at the point of the top rows nearest its pin, and legalizes them with every other cell
+locked after removing filler in a window round the pins; plain filler then fills the window. The nets of the new cells,
+and those whose M2 runs over a new cell, lose their wiring. route_scratch.tcl routes those nets alone in a scratch copy
+of the database, in which every other net's segments, vias and patches near them are obstructions and the nets
+themselves are removed, so that the router neither checks nor rips up wiring it did not lay (read back from the saved
+database, release 1.0's wiring shows 1,170 faults between shapes of single nets to the router's own check, although its
+route ended with none). splice.tcl copies the new wires op by op into the placed database, which becomes the ECO's
+final database. ``make eco-views`` and ``make eco-signoff`` build its views and sign it off with signoff/tsc_eco.toml.
+
 final.tcl writes the hand-off database, DEF and netlist from the round named by FINAL_STAGE (eco by default), and
 gds.py streams the GDS with the cells' layouts in place of their abstracts. The SRAM cells stay empty in the GDS, as the
 platform's own flow leaves them: drawn from their LEF abstracts, every fourth signal pin lies 24 nm from a supply
