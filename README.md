@@ -67,7 +67,7 @@ and IR drop on the SRAMs' Liberty plus the 2.5 mW that sign-off adds for each, s
 | Crossings | every crossing by a listed scheme | pass, the register handshake's toggles held to four stages |
 | Coverage and mutants | 90% lines and branches; 85% and 70% mutants | 99.8% and 99.9%; 96.7% (29 of 30) and 100% (20 of 20) |
 | Hand-off views | read back against the layout | pass on r12 with the views of commit 635e72a: 1,502 of 1,502 reserved M7 tracks free in the abstract, pins and straps as placed; the models' clock-to-output within 2.3 ps of the layout at SS, TT and FF, lane setup and hold within 0.1 ps (`make views-check`, [excerpt](runs/r12_route/views_check.txt)) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on r12 (`make signoff SIGNOFF_ARGS=--record` at commit 87e582c); `signoff run signoff/tsc.toml --release` at commit f542432: SIGNOFF PASS, 29 checks ([summary](runs/r12_route/release_summary_f542432.txt)); at 1c1a5cf, with the first views, it passed too |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on r12 (`make signoff SIGNOFF_ARGS=--record` at commit 87e582c); `signoff run signoff/tsc.toml --release` at commit f542432: SIGNOFF PASS, 29 checks ([summary](runs/r12_route/release_summary_f542432.txt)); at 1c1a5cf, with the first views, it passed too; release 1.1 (r13): `signoff run signoff/tsc_eco.toml` SIGNOFF PASS with 29 checks, [frozen] included, and `--release` at ffe388a with 30 ([summary](runs/r13_eco/release_summary_ffe388a.txt)) |
 
 ## Release 1.1 against release 1.0
 
@@ -156,3 +156,5 @@ when the content of its inputs changes.
   stages against two, held by the crossings check); zero-delay simulation cannot exercise the race itself.
 - The scan flush and the reset simulation have zero delay and use the kit's RVT models for all three flavours.
 - The corrector and rotator share a 77-line compression tail that could be one module; it was not folded.
+- scripts/port_edges.tcl writes its report file and its line and fail procedures again, as three other check scripts
+  do; they were not folded into one file.
