@@ -168,6 +168,16 @@ scan rules against release 1.0's floorplan, scan flush and four-state reset on t
 (``make views-check`` on the views rebuilt from the ECO database), and the port edge check, whose bad copy is release
 1.0's database (excerpts in r13_eco/own_checks.txt).
 
+From a clean checkout
+---------------------
+
+``make signoff THREADS=12`` in a clean clone of commit ffe388a with an empty build folder (15 cores, 47 GB) ended with
+exit 0 after 3 hours 59 minutes, peak 43.0 GB in the flow's detailed route (r13_eco/clean_make_signoff_ffe388a.txt).
+It rebuilt release 1.0's database with the same ECO round as r12 (seven flavour swaps) and signed it off (SIGNOFF PASS,
+29 checks, record included), ran every own check on it, applied the ECO (placement 65 s, scratch route 82 s, splice
+17 s) with the same wires and the same DEF as above, and signed the ECO database off (SIGNOFF PASS, 30 checks, record
+included) with every own check on it and on its views.
+
 Picture
 -------
 

@@ -23,7 +23,11 @@ signoff/tsc_eco.toml --record` on the ECO database gave SIGNOFF PASS in both mod
 moved, 82 nets rerouted), and every own check passed on the ECO database and failed on its bad copy, the views rebuilt
 from it included. `signoff run signoff/tsc_eco.toml --release` at commit ffe388a on that database gave SIGNOFF PASS with 30 checks,
 record included ([summary](runs/r13_eco/release_summary_ffe388a.txt)).
-CLEAN_RUN_SENTENCE
+`make signoff THREADS=12` in a clean clone of commit ffe388a with an empty build folder, on 15 cores and 47 GB, ended
+with exit 0 after 3 hours 59 minutes (peak 43.0 GB, in detailed routing): it rebuilt release 1.0's database, gave
+SIGNOFF PASS for it with 29 checks and for the ECO database with 30, the record check included in both, and every own
+check passed on both databases and failed on its bad copies; its ECO wrote the same wires and DEF as the run above
+([excerpt](runs/r13_eco/clean_make_signoff_ffe388a.txt)).
 
 Release 1.0 is commit f542432, run r12: the whole flow from synthesis in a clean clone, SIGNOFF PASS in both modes at
 every corner ([summary](runs/r12_route/signoff_summary_87e582c.txt)), `signoff run signoff/tsc.toml --release` PASS
