@@ -90,7 +90,6 @@ module tsc (
 
   // deskew
   logic        enable;
-  logic        tracker_ready;
   logic        sym_start;
   logic        sym_first;
   logic [15:0] sym_count;
@@ -111,7 +110,6 @@ module tsc (
     .lane_reset   (lane_reset),
     .lane_error   (lane_error),
     .enable       (enable),
-    .tracker_ready(tracker_ready),
     .sym_start    (sym_start),
     .sym_first    (sym_first),
     .sym_count    (sym_count),
@@ -146,7 +144,6 @@ module tsc (
     .word_index     (word_index),
     .word_low       (word_data[31:0]),
     .sym_abort      (sym_abort),
-    .ready          (tracker_ready),
     .busy           (tracker_busy),
     .fit_done       (fit_done),
     .fit_skipped    (fit_skipped),

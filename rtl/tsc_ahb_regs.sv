@@ -121,10 +121,13 @@ module tsc_ahb_regs (
   logic        request_write;
   logic [31:0] request_data;
 
+  // After hresetn, data phases wait until the core side of the handshake has left the forwarded
+  // hresetn. A core reset ends the wait at once: while it lasts, transfers end with ERROR and
+  // IDLE and BUSY ones with OKAY, without wait states.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       hold <= 1'b1;
-    end else if (core_ready_bus) begin
+    end else if (core_ready_bus || core_reset_bus) begin
       hold <= 1'b0;
     end
   end

@@ -12,7 +12,6 @@ module tsc_deskew
   input  logic [3:0]   lane_error,
 
   input  logic         enable,
-  input  logic         tracker_ready,
 
   output logic         sym_start,
   output logic         sym_first,
@@ -109,7 +108,7 @@ module tsc_deskew
 
   assign aligned = &present & counts_equal;
   assign timeout = |present & ~aligned & at_limit;
-  assign accept = state == ALIGN & aligned & enable & tracker_ready;
+  assign accept = state == ALIGN & aligned & enable;
 
   // aborts; read_turn is the one-hot lane of word step in Read
   logic [3:0] read_turn;

@@ -10,7 +10,6 @@ module tsc_pilot_tracker (
   input  logic [10:0] word_index,
   input  logic [31:0] word_low,
   input  logic        sym_abort,
-  output logic        ready,
   output logic        busy,
   output logic        fit_done,
   output logic        fit_skipped,
@@ -57,8 +56,10 @@ module tsc_pilot_tracker (
     end
   end
 
+  // A fit whose symbol is complete (fit_pending) runs to its end: an abort then belongs to the
+  // next symbol, which may start while the fit runs.
   always_ff @(posedge core_clk) begin
-    if (core_rst || flush) begin
+    if (core_rst || (flush && !fit_pending)) begin
       fit_step <= 6'd0;
     end else if (last_pilot_delay[PILOT_DELAY-1]) begin
       fit_step <= 6'd1;
@@ -83,7 +84,6 @@ module tsc_pilot_tracker (
     end
   end
 
-  assign ready = !fit_pending;
   assign busy = active || fit_pending;
 
   // tracker state
@@ -100,6 +100,8 @@ module tsc_pilot_tracker (
   // symbol setup
   logic               setup;
   logic               setup_second;
+  logic [2:0]         clear_delay;
+  logic               sums_clear;
   logic [15:0]        symbol_count;
   logic [11:0]        symbol_window;
   logic               symbol_first;
@@ -127,6 +129,20 @@ module tsc_pilot_tracker (
     end
   end
 
+  // A symbol may start 15 cycles after the previous one's last word, while that symbol's fit
+  // still reads the sums (up to fit step 19, cycle 20 after word 2044, which is cycle 2 after
+  // the earliest start). The sums are therefore cleared 5 cycles after the start, which is still
+  // 6 cycles before the first pilot's count (cycle 11 after the start) and 14 before its angle.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      clear_delay <= '0;
+    end else begin
+      clear_delay <= {clear_delay[1:0], setup_second};
+    end
+  end
+
+  assign sums_clear = clear_delay[2];
+
   always_ff @(posedge core_clk) begin
     if (sym_start) begin
       symbol_count <= sym_count;
@@ -142,13 +158,14 @@ module tsc_pilot_tracker (
     end
   end
 
-  // missing symbols advance the ramp by the last slope, one addition per symbol
+  // missing symbols advance the ramp by the last slope, one addition per symbol, once the
+  // previous symbol's fit has written that slope
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       gap_left <= 10'd0;
     end else if (setup) begin
       gap_left <= restart_now ? 10'd0 : count_gap[9:0] - 10'd1;
-    end else if (gap_left != 10'd0) begin
+    end else if (gap_left != 10'd0 && !fit_pending) begin
       gap_left <= gap_left - 10'd1;
     end
   end
@@ -157,7 +174,7 @@ module tsc_pilot_tracker (
     if (setup) begin
       catch_ramp <= '0;
       catch_phase <= '0;
-    end else if (gap_left != 10'd0) begin
+    end else if (gap_left != 10'd0 && !fit_pending) begin
       catch_ramp <= catch_ramp + slope_last;
       catch_phase <= catch_phase + {intercept_last[23:0], 4'd0};
     end
@@ -363,7 +380,7 @@ module tsc_pilot_tracker (
   logic [15:0] distance_square;
 
   always_ff @(posedge core_clk) begin
-    if (sym_start) begin
+    if (sums_clear) begin
       pilot_count <= '0;
       distance_sum <= '0;
       distance_square_sum <= '0;
@@ -473,7 +490,7 @@ module tsc_pilot_tracker (
   end
 
   always_ff @(posedge core_clk) begin
-    if (sym_start) begin
+    if (sums_clear) begin
       unwrapped <= '0;
       phase_sum <= '0;
       phase_moment <= '0;
@@ -833,6 +850,10 @@ module tsc_pilot_tracker (
       end
       if (last_enable) begin
         rate_last <= rate_next;
+      end
+      // the next symbol's setup may come before this fit ends, so the count, window and
+      // reference of a complete symbol are recorded at its last word
+      if (word_take && word_index == 11'd2047) begin
         count_last <= symbol_count;
         window_last <= symbol_window;
         started <= 1'b1;

@@ -57,8 +57,8 @@ proc mean_arrival {clock step} {
 # Register port clock, insertion. Under the single test clock of scan, paths between hclk and
 # core_clk registers met trees 183 ps apart and missed hold by up to 108 ps (r09). The register
 # port's budgets count from the mean arrival of hclk, so its root takes buffers until its mean
-# arrival is within 10 ps of core_clk's. The lanes' inputs are timed against the pin, so their
-# trees stay short and the paths between lanes and core get hold repair in shift mode instead.
+# arrival is within 10 ps of core_clk's. cts_lane.tcl then delays each lane root to core_clk's
+# mean arrival in the same way.
 set core_mean [mean_arrival core_clk 10]
 set root_index 0
 set hclk_mean [mean_arrival hclk 1]
