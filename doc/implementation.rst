@@ -70,7 +70,7 @@ Scan
 
 Every flop becomes a scan flop (SDFH of the same drive) at the floorplan, with its scan enable on scan_en. After global
 placement the flops are stitched by location into 24 chains, each within one clock domain and at most 640 flops long:
-14 in core_clk, one in hclk and two or three in each lane clock. No chain ends on a synchronizer's first stage. The
+15 in core_clk, one in hclk and two in each lane clock. No chain ends on a synchronizer's first stage. The
 clock gates' test enables are on scan_en in the RTL.
 
 Placement and timing

@@ -73,19 +73,24 @@ A transfer ends with an ERROR response (hreadyout low with hresp high for one cy
 
 A transfer that ends with ERROR changes no register. hrdata is zero except in the last cycle of a read that ends OKAY.
 
-After hresetn rises, hreadyout stays low until the core side of the handshake has left the forwarded hresetn. A transfer
-started in that time waits and then completes normally.
+After hresetn rises, hreadyout stays low until the core side of the handshake has left the forwarded hresetn. The hold
+stalls IDLE and BUSY data phases as well, and it ends only while core_clk runs. With core_clk at 1,125 MHz, hreadyout is
+high again after the 4th hclk edge after the edge that first samples hresetn high. A transfer started in that time waits
+and then completes normally. While the forwarded core reset is asserted there is no hold, so no data phase waits on a core
+reset, however long.
 
 Registers
 ---------
 
+Bits outside the listed fields read as 0, and writes to them are ignored.
+
 ==========  ================  ======  =============  ==========================================================
 Address     Name              Access  Reset          Fields
 ==========  ================  ======  =============  ==========================================================
-0x000       CTRL              RW      0              bit 0 ENABLE; other bits read as 0
+0x000       CTRL              RW      0              bit 0 ENABLE
 0x004       STATUS            RO      1              bit 0 IDLE
 0x008       PILOT_THRESHOLD   RW      16             bits 17:0, the pilot magnitude threshold
-0x00C       RATE              RO      0              bits 16:0 the last good rate E_last (2^-28), sign-extended
+0x00C       RATE              RO      0              bits 31:0, the last good rate E_last (2^-28), 17 bits sign-extended
 0x010       DROP_COUNT        RW1C    0              bits 15:0, symbols dropped because their bank was busy
 0x014       ABORT_COUNT       RW1C    0              bits 15:0, accepted symbols that deskew aborted
 0x018       SKIP_COUNT        RW1C    0              bits 15:0, complete symbols whose fit was skipped
@@ -100,7 +105,7 @@ Address     Name              Access  Reset          Fields
 Counters wrap at 65,536. A write of any value to a counter clears it (RW1C is used here for "written to clear", whatever
 the data). A counter event in the same core cycle as the clearing write is lost, and the counter reads 0.
 
-Writing KERNEL_DATA3 stores the 128-bit entry {KERNEL_DATA3, written value ... KERNEL_DATA0}, with the written value as bits
+Writing KERNEL_DATA3 stores the 128-bit entry {written value, KERNEL_DATA2, KERNEL_DATA1, KERNEL_DATA0}, with the written value as bits
 127:96, into both kernel tables at KERNEL_INDEX, and then increments KERNEL_INDEX (modulo 256). The staging registers keep
 their values, so a table can be filled by writing KERNEL_INDEX once and then four data words per entry. The kernel tables
 cannot be read back. Their contents are undefined after power-up and kept through every reset; firmware loads all entries

@@ -26,7 +26,9 @@ Lane protocol
 
 Word w of a symbol travels on lane w mod 4 as that lane's payload word w div 4. Per symbol each lane sends one marker word
 and then its 512 payload words, all with rx_valid high. A symbol period is 544 cycles of the 281.25 MHz lane clock, so a lane
-is idle (rx_valid low) for 31 cycles of each period. Payload words may also be separated by idle cycles.
+is idle (rx_valid low) for 31 cycles of each period. Payload words may also be separated by idle cycles. A symbol is
+taken without loss when its markers arrive at most 4 lane words apart (3 of skew and 1 of wander) and each lane's payload
+holds at most one idle cycle. With more, deskew may abort it.
 
 The marker word is identical on the four lanes.
 
@@ -76,8 +78,7 @@ Deskew runs in the core domain and has three states.
   within 24 cycles of the first cycle in which any head marker took part, every head marker is popped in the 24th cycle,
   and the count restarts with the next marker. This lets deskew recover when one lane has missed a
   marker, because the remaining markers are not kept waiting for a partner that never comes.
-* Delay. An aligned set is accepted when CTRL.ENABLE is 1 and the pilot tracker is ready. Its four markers are popped in the
-  cycle of alignment, their count and window position (lane 0's) are kept, and deskew waits 12 cycles (3 lane words). An
+* Delay. An aligned set is accepted when CTRL.ENABLE is 1. Its four markers are popped in the cycle of alignment, their count and window position (lane 0's) are kept, and deskew waits 12 cycles (3 lane words). An
   aligned set that is not accepted is popped and discarded, and its payload is then discarded as in Align.
 * Read. In cycle j = 0 to 2,047 of this state, word j is popped from lane j mod 4 and passed on with its index j. The
   symbol is complete after word 2,047, and deskew returns to Align.
@@ -116,9 +117,9 @@ The buffer has two banks of eight 256 x 64 SRAMs, one symbol each. Word w of a s
 w[7:0], of the bank that receives it. Each bank is Free, Writing, Full (data complete and start values stored) or Reading.
 
 An accepted symbol is written to the bank named by the write pointer if that bank is Free. The write pointer changes bank
-when a symbol is complete. If that bank is not Free, the symbol is dropped whole: it is not stored, DROP_COUNT is
-incremented, and its pilots are still tracked. An aborted symbol returns its bank to Free and leaves the write pointer as
-it was.
+when a stored symbol is complete; a dropped or aborted symbol leaves it as it was. If that bank is not Free, the symbol is
+dropped whole: it is not stored, DROP_COUNT is incremented when the dropped symbol is complete, so a dropped symbol that
+deskew aborts counts in ABORT_COUNT only, and its pilots are still tracked. An aborted symbol returns its bank to Free.
 
 When the pilot tracker finishes the fit of a complete stored symbol, its start values are stored with that symbol's bank,
 which then becomes Full. The read side reads the bank named by the read pointer once it is Full. It loads that bank's start
@@ -158,6 +159,9 @@ Per pilot. For pilot i of the symbol, with value P = (pI, pQ) and reference R = 
    ok  = ((|cI| + |cQ|) >> 16) >= PILOT_THRESHOLD
    z   = vector_angle(cI >>> 9, cQ >>> 9)   16-bit, 2^-16 turn
    y   = (z - 16 d m) mod 2^16, as a signed 16-bit value
+
+Each pilot is compared with the value of PILOT_THRESHOLD when it is processed, so a write during a symbol applies to the
+pilots after it.
 
 The phase extraction vector_angle is a 16-iteration CORDIC in vectoring mode on 25-bit signed x and y and a 16-bit angle z,
 all arithmetic shifts, all sums exact in their widths (no overflow can occur).
@@ -219,6 +223,11 @@ Update. For each complete symbol with count c, window position p and the first-s
 For the restart case d is 0 in the per-pilot step. A symbol that is aborted clears reference valid and changes nothing
 else, so the next symbol advances the ramp over the gap by the last good slope and intercept, and adds the whole window
 step since the last complete symbol. The phase therefore stays continuous across lost symbols and across window steps.
+
+The next symbol can leave deskew while the fit of the previous one still runs, at the earliest 15 cycles after word 2,047.
+The tracker takes it at once. Last count, last window, started and reference valid are recorded when word 2,047 is taken,
+the sums are cleared 5 cycles after the new symbol's first word, after the running fit has read them, and the additions
+for missing symbols wait until that fit has written b_last and a_last.
 
 Start values. The symbol is corrected with
 
@@ -343,7 +352,7 @@ marker again, and deskew waits for a fresh set of four markers. Minimum length: 
 
 hresetn resets the AHB-Lite slave and, forwarded into the core domain, the core side of the register handshake. Register
 values are kept. Until the core side has left the forwarded reset, hreadyout is held low, so an access in the first cycle
-after hresetn rises waits rather than being lost. Minimum length: 2 hclk cycles.
+after hresetn rises waits rather than being lost. The forwarded core reset ends that hold at once. Minimum length: 2 hclk cycles.
 
 Each FIFO side leaves reset only after the other side has cleared, because each reset is long enough to reach the other side
 through its synchronizer before it ends. Every handshake toggle of the register port is cleared at both ends by either
