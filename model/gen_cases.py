@@ -44,11 +44,12 @@ COUNTER_EVENTS = {RATE: "rate", DROP_COUNT: "drop", ABORT_COUNT: "abort", SKIP_C
 #   BURST       period 55:48, reset offset 47:40, reset length 39:32, first stream cycle 31:0, then the
 #               number of markers and the marker word
 #   CORE_RESET  blocking 32, length 31:0, and AHB_RESET alike
+#   SYMBOL_LEAD symbol 31:16, lane cycles ahead of the 544-cycle grid 15:0
 #   READY       mode 55:48, probability of high 47:32 in 1/65536, seed 31:0
 OP_WAIT_SYM, OP_WAIT_HCLK, OP_WAIT_CORE, OP_WAIT_OUTPUT = 0x01, 0x02, 0x03, 0x04
 OP_AHB, OP_POLL, OP_JOIN, OP_HREADY_PROBE = 0x10, 0x11, 0x12, 0x13
 OP_START, OP_LANE_RESET, OP_CORE_RESET, OP_AHB_RESET, OP_ALL_RESET = 0x20, 0x21, 0x22, 0x23, 0x24
-OP_LANE_SLIP, OP_LANE_GAP, OP_LANE_WORD, OP_MARKER_BURST = 0x25, 0x26, 0x27, 0x28
+OP_LANE_SLIP, OP_LANE_GAP, OP_LANE_WORD, OP_MARKER_BURST, OP_SYMBOL_LEAD = 0x25, 0x26, 0x27, 0x28, 0x29
 OP_READY = 0x30
 OP_END = 0xFF
 
@@ -246,8 +247,17 @@ class Case:
         self.symbols.append({
             "count": count & 0xFFFF, "window": window & 0xFFF, "words": words,
             "markers": markers or [marker] * 4, "outcome": outcome, "cut": cut, "timed": timed,
-            "abort_time": abort_time, "data": data})
+            "abort_time": abort_time, "data": data, "lead": 0})
         return index
+
+    def follow_closely(self, index, gap):
+        """Symbol index starts gap idle cycles after the payload of the one before, and idles 62 - gap before the next."""
+        lead = 31 - gap
+        self.symbols[index]["lead"] = lead
+        self.emit((OP_SYMBOL_LEAD << 56) | (index << 16) | lead)
+
+    def symbol_start(self, index):
+        return index * PERIOD - self.symbols[index]["lead"]
 
     def prng_words(self, index, pilots):
         words = [random_word(self.word_seed, index, w) for w in range(model.SYMBOL_WORDS)]
@@ -262,7 +272,7 @@ class Case:
         self.events.append((start, end, kind, value))
 
     def advance(self, time):
-        while self.processed < len(self.symbols) and self.processed * PERIOD + ACCEPTED <= time:
+        while self.processed < len(self.symbols) and self.symbol_start(self.processed) + ACCEPTED <= time:
             self.accept(self.processed)
             self.processed += 1
 
@@ -271,7 +281,7 @@ class Case:
         outcome = symbol["outcome"]
         if outcome in ("ignored", "lost"):
             return
-        base = index * PERIOD
+        base = self.symbol_start(index)
         words = symbol["words"]
         out = self.tsc.accept(words, symbol["count"], symbol["window"], outcome)
         if outcome == "aborted":
@@ -646,12 +656,13 @@ def run_window():
     windows = [4094, 4094, 4094, 4095, 4095, 0, 0, 4095, 4095]
     realistic_stream(case, channel, 0x3A00, windows)
     prepare(case, [realistic_kernel(i) for i in range(256)], 32768)
+    case.follow_closely(5, 11)
     case.start_lanes()
     case.at(4, 200)
     case.read_register(RATE)
     case.at(9, 560)
-    case.read_register(RATE)
-    case.read_register(SKIP_COUNT)
+    for address in (RATE, SKIP_COUNT, DROP_COUNT, ABORT_COUNT, LANE_ERROR_COUNT):
+        case.read_register(address)
     case.end()
     expect_all_exact(case)
     check_tracking(case)
@@ -685,6 +696,9 @@ def run_pilots():
         channel.advance(3000)
         case.add_symbol(count, 3000, case.prng_words(s, channel.pilots(scale)))
     prepare(case, [random_kernel(case.rng, i) for i in range(256)], 2 ** 15 * 1.05, threshold=600)
+
+    # symbol 10 follows 9 after 2 idle cycles, so its 999 catch-up additions start while the fit of 9 runs
+    case.follow_closely(10, 2)
     case.start_lanes()
     case.at(4, 100)
     case.read_register(SKIP_COUNT)
@@ -695,6 +709,8 @@ def run_pilots():
     case.read_register(SKIP_COUNT)
     case.read_register(RATE)
     case.read_register(THRESHOLD)
+    for address in (DROP_COUNT, ABORT_COUNT, LANE_ERROR_COUNT):
+        case.read_register(address)
     case.end()
     expect_all_exact(case)
     sums = []
@@ -846,13 +862,13 @@ def run_phase():
     case.symbols[4]["abort_time"] = 4 * PERIOD + 300
     prepare(case, [realistic_kernel(i) for i in range(256)], epsilon * 2 ** 28 * 1.3)
     case.lane_reset(0, 4 * PERIOD + 300, 3)
+    case.follow_closely(7, 5)
     case.start_lanes()
     case.at(3, 100)
     case.read_register(RATE)
     case.at(9, 560)
-    case.read_register(RATE)
-    case.read_register(ABORT_COUNT)
-    case.read_register(SKIP_COUNT)
+    for address in (RATE, ABORT_COUNT, SKIP_COUNT, DROP_COUNT, LANE_ERROR_COUNT):
+        case.read_register(address)
     case.end()
     rates = [model.signed(e[3], 32) for e in case.events if e[2] == "rate"]
     assert all(r > 0 for r in rates[1:]), rates
@@ -908,11 +924,23 @@ def run_resets_core():
 
 
 def run_resets_ahb():
-    case = Case("resets_ahb", "prng", 909, figures=("latency",))
+    # lane 2 trails lane 0 by 3 words at even symbols' markers and by 4 at odd ones
+    lanes = {"skew": [0, 1800, 3000, 900], "wander": [0, 0, 1000, 0], "delay": [1420, 200, 900, 650],
+             "wander_period": 2 * PERIOD, "wander_phase": 0}
+    case = Case("resets_ahb", "prng", 909, lanes=lanes, figures=("latency",))
     epsilon = -0.7 * 2 ** -13
     channel = Channel(19, epsilon, -0.01)
-    realistic_stream(case, channel, 0xFFF0, [1234] * 7)
+
+    # symbol 3 starts straight after the payload of 2, and symbol 5, one count late, 3 idle cycles after 4
+    for s in range(7):
+        channel.advance(1234)
+        if s == 5:
+            channel.advance(1234)
+        count = 0xFFF0 + s + (1 if s >= 5 else 0)
+        case.add_symbol(count, 1234, case.prng_words(s, channel.pilots()))
     prepare(case, [random_kernel(case.rng, i) for i in range(256)], abs(epsilon) * 2 ** 28 * 1.3, threshold=20)
+    case.follow_closely(3, 0)
+    case.follow_closely(5, 3)
     case.start_lanes()
     case.at(1, 100)
     for cycle in range(12):
@@ -926,6 +954,9 @@ def run_resets_ahb():
     case.at(5, 200)
     case.read_register(SKIP_COUNT)
     case.read_register(RATE)
+    case.at(7, 560)
+    for address in (SKIP_COUNT, RATE, DROP_COUNT, ABORT_COUNT, LANE_ERROR_COUNT):
+        case.read_register(address)
     case.end()
     for symbol in case.symbols[1:]:
         previous = model.pilots_of(case.symbols[case.symbols.index(symbol) - 1]["words"])

@@ -28,6 +28,7 @@ module tsc_tb;
   localparam logic [7:0] OP_LANE_GAP = 8'h26;
   localparam logic [7:0] OP_LANE_WORD = 8'h27;
   localparam logic [7:0] OP_MARKER_BURST = 8'h28;
+  localparam logic [7:0] OP_SYMBOL_LEAD = 8'h29;
   localparam logic [7:0] OP_READY = 8'h30;
   localparam logic [7:0] OP_END = 8'hFF;
 
@@ -165,6 +166,7 @@ module tsc_tb;
   longint  forced_reset_start [4];
   int      forced_reset_length [4];
   real     marker_time [MAX_SYMBOLS][4];
+  int      symbol_lead [MAX_SYMBOLS];
   int      gap_symbol [4][8];
   int      gap_position [4][8];
   int      gap_length [4][8];
@@ -286,7 +288,14 @@ module tsc_tb;
     end
     if (k < 0 || k >= longint'(symbol_total) * PERIOD) return;
     symbol = int'(k / PERIOD);
-    slot = int'(k % PERIOD);
+    slot = int'(k % PERIOD) + symbol_lead[symbol];
+
+    // a symbol that leads the grid starts within the idle cycles of the one before
+    if (symbol + 1 < symbol_total && k % PERIOD >= PERIOD - longint'(symbol_lead[symbol + 1])) begin
+      symbol++;
+      slot = int'(k % PERIOD - PERIOD) + symbol_lead[symbol];
+    end
+
     if (slot == 0) begin
       rx_valid[lane] = 1'b1;
       rx_data[lane] = markers[4 * symbol + lane];
@@ -845,6 +854,7 @@ module tsc_tb;
           burst_word = script[pc + 1];
           pc += 2;
         end
+        OP_SYMBOL_LEAD: symbol_lead[command[31:16]] = int'(command[15:0]);
         OP_READY: begin
           ready_level = command[47:32];
           if (command[31:0] != 0) ready_state = command[31:0];
@@ -971,6 +981,7 @@ module tsc_tb;
       $readmemh({folder, "outputs.hex"}, expected_words);
     end
     foreach (marker_time[s, lane]) marker_time[s][lane] = -1.0;
+    foreach (symbol_lead[s]) symbol_lead[s] = 0;
     $display("test %s: %0d symbols, %0d expected, core period %0.4f ns", test_name, symbol_total, expected_total,
              core_period);
 
