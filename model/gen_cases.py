@@ -37,17 +37,18 @@ COUNTER_EVENTS = {RATE: "rate", DROP_COUNT: "drop", ABORT_COUNT: "abort", SKIP_C
 #   AHB         hsize 55:53, hwrite 52, htrans 51:50, response 49:48, check 47, fork 46, expect the last
 #               OKAY write 45, hsel low 44, haddr 43:32, hwdata 31:0, then a check word (mask 63:32, value 31:0)
 #   POLL        haddr 43:32, tries 31:0, then a check word
+#   IDLE_RUN    htrans 51:50, haddr 43:32, hclk cycles 31:0, with hsel high
 #   LANE_RESET  lane mask 51:48, length 47:40, first stream cycle 31:0
 #   LANE_SLIP   lane 51:48, first stream cycle 31:0, then words 47:32, slow cycles 31:16, fast cycles 15:0
 #   LANE_GAP    lane mask 51:48, length 47:40, symbol 31:16, payload word 15:0
 #   LANE_WORD   lane mask 51:48, stream cycle 31:0, then the word
 #   BURST       period 55:48, reset offset 47:40, reset length 39:32, first stream cycle 31:0, then the
 #               number of markers and the marker word
-#   CORE_RESET  blocking 32, length 31:0, and AHB_RESET alike
+#   CORE_RESET  keep the hclk alignment 33, blocking 32, length 31:0, and AHB_RESET alike
 #   SYMBOL_LEAD symbol 31:16, lane cycles ahead of the 544-cycle grid 15:0
 #   READY       mode 55:48, probability of high 47:32 in 1/65536, seed 31:0
 OP_WAIT_SYM, OP_WAIT_HCLK, OP_WAIT_CORE, OP_WAIT_OUTPUT = 0x01, 0x02, 0x03, 0x04
-OP_AHB, OP_POLL, OP_JOIN, OP_HREADY_PROBE = 0x10, 0x11, 0x12, 0x13
+OP_AHB, OP_POLL, OP_JOIN, OP_HREADY_PROBE, OP_IDLE_RUN = 0x10, 0x11, 0x12, 0x13, 0x14
 OP_START, OP_LANE_RESET, OP_CORE_RESET, OP_AHB_RESET, OP_ALL_RESET = 0x20, 0x21, 0x22, 0x23, 0x24
 OP_LANE_SLIP, OP_LANE_GAP, OP_LANE_WORD, OP_MARKER_BURST, OP_SYMBOL_LEAD = 0x25, 0x26, 0x27, 0x28, 0x29
 OP_READY = 0x30
@@ -452,8 +453,8 @@ class Case:
         self.tsc.tracker.abort()
         self.tsc.restart_pending = False
 
-    def core_reset(self, length=16, blocking=True):
-        self.emit((OP_CORE_RESET << 56) | (int(blocking) << 32) | length)
+    def core_reset(self, length=16, blocking=True, aligned=False):
+        self.emit((OP_CORE_RESET << 56) | (int(aligned) << 33) | (int(blocking) << 32) | length)
         self.reset_model()
         self.tick(6, 4)
 
@@ -471,6 +472,10 @@ class Case:
         self.advance(time)
         self.tsc.core_reset()
         self.log("reset", time, time + 8)
+
+    def idle_run(self, cycles, trans=0, address=0):
+        self.emit((OP_IDLE_RUN << 56) | (trans << 50) | ((address & 0xFFF) << 32) | cycles)
+        self.tick(cycles * 9 // 8 + 2, cycles * 9 // 8)
 
     def hready_probe(self, address, data, cycles):
         self.emit((OP_HREADY_PROBE << 56) | (cycles << 44) | ((address & 0xFFF) << 32) | data)
@@ -919,6 +924,30 @@ def run_resets_core():
     case.write(CTRL, 1)
     case.at(8, 100)
     case.read_register(SKIP_COUNT)
+
+    # hresetn within a long core reset: IDLE data phases take no wait state and the read ends with ERROR
+    case.at(10, 0)
+    case.write(THRESHOLD, 55)
+    case.core_reset(1500, blocking=False)
+    case.wait_core(102)
+    case.ahb_reset(2)
+    case.idle_run(3)
+    case.read(THRESHOLD, 0, resp=ERROR)
+    case.wait_core(1450)
+    case.wait_hclk(8)
+    case.read(THRESHOLD, 16)
+
+    # a core reset in the first hclk cycle after hresetn rises
+    case.write(THRESHOLD, 66)
+    case.ahb_reset(2)
+    case.core_reset(800, blocking=False, aligned=True)
+    case.idle_run(12)
+    case.read(THRESHOLD, 0, resp=ERROR)
+    case.idle_run(4)
+    case.wait_core(800)
+    case.wait_hclk(8)
+    case.read(THRESHOLD, 16)
+    case.read(CTRL, 0)
     case.end()
     return case
 

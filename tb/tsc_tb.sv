@@ -19,6 +19,7 @@ module tsc_tb;
   localparam logic [7:0] OP_POLL = 8'h11;
   localparam logic [7:0] OP_JOIN = 8'h12;
   localparam logic [7:0] OP_HREADY_PROBE = 8'h13;
+  localparam logic [7:0] OP_IDLE_RUN = 8'h14;
   localparam logic [7:0] OP_START = 8'h20;
   localparam logic [7:0] OP_LANE_RESET = 8'h21;
   localparam logic [7:0] OP_CORE_RESET = 8'h22;
@@ -488,6 +489,34 @@ module tsc_tb;
     end
   end
 
+  // IDLE and BUSY data phases of a selected transfer must end at their first edge with OKAY
+  bit     idle_phase = 0;
+  int     idle_waits = 0;
+  realtime idle_start;
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      idle_phase = 0;
+    end else begin
+      if (idle_phase) begin
+        if (hreadyout !== 1'b1) begin
+          idle_waits++;
+        end else begin
+          if (idle_waits > 0 || hresp !== 1'b0) begin
+            fail($sformatf("IDLE or BUSY data phase from %0t ended after %0d wait states with %s", idle_start, idle_waits,
+                           resp_name(hresp === 1'b0 ? RESP_OKAY : RESP_ERROR)));
+          end
+          idle_phase = 0;
+        end
+      end
+      if (!idle_phase && hready === 1'b1 && hsel === 1'b1 && htrans[1] === 1'b0) begin
+        idle_phase = 1;
+        idle_waits = 0;
+        idle_start = $realtime;
+      end
+    end
+  end
+
   task automatic hclk_sync();
     if (!hclk_aligned) begin
       @(posedge hclk);
@@ -749,6 +778,18 @@ module tsc_tb;
           end
         end
         OP_JOIN: join_transfer();
+        OP_IDLE_RUN: begin
+          join_transfer();
+          hclk_sync();
+          hsel = 1'b1;
+          haddr = command[43:32];
+          htrans = command[51:50];
+          hwrite = 1'b0;
+          hsize = 3'd2;
+          repeat (int'(command[31:0])) @(posedge hclk);
+          #(hclk_drive);
+          bus_idle();
+        end
         OP_HREADY_PROBE: begin
           join_transfer();
           hclk_sync();
@@ -799,7 +840,7 @@ module tsc_tb;
               core_reset(forked_reset_length);
             join_none
           end
-          hclk_aligned = 0;
+          if (!command[33]) hclk_aligned = 0;
         end
         OP_AHB_RESET: begin
           ahb_reset(int'(command[31:0]));
