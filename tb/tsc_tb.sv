@@ -7,7 +7,6 @@ module tsc_tb;
   localparam int MAX_SCRIPT = 2048;
   localparam int MAX_LANE_RESETS = 16;
   localparam longint PERIOD = 544;
-  localparam longint LATENCY_BASE = 21 + 2044;
   localparam logic [63:0] MAGIC = 64'h7473635F63617365;
   localparam logic [63:0] GOLDEN = 64'h9E3779B97F4A7C15;
 
@@ -167,6 +166,7 @@ module tsc_tb;
   longint  forced_reset_start [4];
   int      forced_reset_length [4];
   real     marker_time [MAX_SYMBOLS][4];
+  real     pilot_write_time [MAX_SYMBOLS];
   int      symbol_lead [MAX_SYMBOLS];
   int      gap_symbol [4][8];
   int      gap_position [4][8];
@@ -313,6 +313,9 @@ module tsc_tb;
         rx_valid[lane] = 1'b1;
         rx_data[lane] = payload_word(symbol, slot * 4 + lane);
       end
+
+      // the input register takes the last pilot at edge n, the FIFO entry and Gray pointer at n + 1
+      if (lane == 0 && slot == 511) pilot_write_time[symbol] = lane_edge(lane, n + 1);
     end
   endtask
 
@@ -352,11 +355,11 @@ module tsc_tb;
   int     unexpected = 0;
   longint first_cycle = 0;
   int     max_latency = -1000000;
+  int     latency_symbol = -1;
   int     latency_count = 0;
   int     max_output_cycles = 0;
   int     output_count = 0;
-  longint marker_cycle [MAX_SYMBOLS];
-  int     marker_next = 0;
+  longint pilot_entry [MAX_SYMBOLS];
 
   initial begin
     forever begin
@@ -375,19 +378,23 @@ module tsc_tb;
     end
   end
 
-  // marker_cycle is the first core edge at or after the rx edge that captures a symbol's latest marker
-  function automatic void resolve_markers();
-    real latest;
-    while (lanes_started && marker_next < symbol_total) begin
-      latest = 0.0;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (marker_time[marker_next][lane] < 0.0) return;
-        if (marker_time[marker_next][lane] > latest) latest = marker_time[marker_next][lane];
+  // the entry shows at the read side when the second synchronizer stage takes lane 0's write pointer, one core
+  // edge after the first edge at or after the rx edge that writes it; an edge within 1 ps counts, so it is never late
+  function automatic void resolve_pilots();
+    for (int s = 0; s < symbol_total; s++) begin
+      if (pilot_entry[s] < 0 && pilot_write_time[s] >= 0.0 && $realtime >= pilot_write_time[s] - 0.001) begin
+        pilot_entry[s] = cycle + 1;
       end
-      if ($realtime < latest) return;
-      marker_cycle[marker_next] = cycle;
-      marker_next++;
     end
+  endfunction
+
+  function automatic real lane_zero_lead(int symbol);
+    real latest;
+    latest = marker_time[symbol][0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (marker_time[symbol][lane] > latest) latest = marker_time[symbol][lane];
+    end
+    return (latest - marker_time[symbol][0]) / lane_period;
   endfunction
 
   function automatic void take_word(logic [63:0] data);
@@ -415,12 +422,16 @@ module tsc_tb;
     if (word_index == 0) begin
       first_cycle = cycle;
       if (entry[17]) begin
-        if (symbol >= marker_next) begin
-          fail($sformatf("symbol %0d left before its markers were captured", symbol));
+        if (pilot_entry[symbol] < 0 || pilot_entry[symbol] > cycle) begin
+          fail($sformatf("symbol %0d left before its last pilot entered the core domain", symbol));
         end else begin
-          latency = int'(cycle - (marker_cycle[symbol] + LATENCY_BASE));
+          latency = int'(cycle - pilot_entry[symbol]);
+          $display("[%0t] symbol %0d first word, %0d cycles after its last pilot entered", $time, symbol, latency);
           latency_count++;
-          if (latency > max_latency) max_latency = latency;
+          if (latency > max_latency) begin
+            max_latency = latency;
+            latency_symbol = symbol;
+          end
         end
       end
     end
@@ -453,7 +464,7 @@ module tsc_tb;
   // reset_history holds core_rst_n as sampled at the last three edges, newest in bit 0
   always @(posedge core_clk) begin
     cycle++;
-    resolve_markers();
+    resolve_pilots();
     if (east_monitor) begin
       if (reset_history[1] === 1'b0) begin
         if (eq_valid !== 1'b0) fail("eq_valid not low two edges after core_rst_n was sampled low");
@@ -947,7 +958,11 @@ module tsc_tb;
     string verdict;
     if (figure_latency) begin
       if (latency_count == 0) fail("no pilot latency measured");
-      else $display("FIGURE pilot_latency_cycles %0d", max_latency);
+      else begin
+        $display("pilot latency %0d cycles at symbol %0d, lane 0 ahead of the latest marker by %0.3f words", max_latency,
+                 latency_symbol, lane_zero_lead(latency_symbol));
+        $display("FIGURE pilot_latency_cycles %0d", max_latency);
+      end
     end
     if (figure_output) begin
       if (output_count == 0) fail("no symbol output measured");
@@ -1022,7 +1037,11 @@ module tsc_tb;
       $readmemh({folder, "outputs.hex"}, expected_words);
     end
     foreach (marker_time[s, lane]) marker_time[s][lane] = -1.0;
-    foreach (symbol_lead[s]) symbol_lead[s] = 0;
+    foreach (pilot_write_time[s]) begin
+      pilot_write_time[s] = -1.0;
+      pilot_entry[s] = -1;
+      symbol_lead[s] = 0;
+    end
     $display("test %s: %0d symbols, %0d expected, core period %0.4f ns", test_name, symbol_total, expected_total,
              core_period);
 
