@@ -115,22 +115,10 @@ module tsc_ahb_regs (
 
   // bus state
   bus_state_t  bus_state;
-  logic        hold;
   logic        request_toggle;
   logic [3:0]  request_address;
   logic        request_write;
   logic [31:0] request_data;
-
-  // After hresetn, data phases wait until the core side of the handshake has left the forwarded
-  // hresetn. A core reset ends the wait at once: while it lasts, transfers end with ERROR and
-  // IDLE and BUSY ones with OKAY, without wait states.
-  always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      hold <= 1'b1;
-    end else if (core_ready_bus || core_reset_bus) begin
-      hold <= 1'b0;
-    end
-  end
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -141,6 +129,7 @@ module tsc_ahb_regs (
     end else begin
       hrdata <= '0;
       case (bus_state)
+        // after hresetn a transfer waits here until the core side has left the forwarded reset
         BUS_SEND: begin
           if (core_reset_bus) begin
             bus_state <= BUS_ERROR;
@@ -167,7 +156,7 @@ module tsc_ahb_regs (
         end
         default: begin
           hresp <= 1'b0;
-          hreadyout <= ~hold;
+          hreadyout <= 1'b1;
           if (accept) begin
             hreadyout <= 1'b0;
             if (address_error || core_reset_bus) begin
