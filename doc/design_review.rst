@@ -193,7 +193,7 @@ arithmetic and a stand-alone synthesis of the old and new module with ideal wire
      - none
      - A formal proof over all inputs of both the total and the saturated output; a comparison of old and new modules
        over 180,000 cycles of random traffic; 8,192 words against the specification's formula, 9,479 of them saturated.
-     - every bench run (pilot_latency_cycles 58, unchanged)
+     - every bench run (58 cycles from deskew's output to the east pins, unchanged)
    * - C4
      - Icarus cannot elaborate the corrector (an array-slice port connection that predates the change), so the
        four-state reset bench cannot run on this module's RTL in Icarus.

@@ -866,9 +866,9 @@ may be asserted and released in any order, alone or together.
    * - hresetn
      - hclk
      - 2 hclk cycles
-     - resets the AHB-Lite slave; hreadyout stays low, in IDLE and BUSY data phases too, until the core side has left
-       the forwarded reset: at most until the 4th hclk edge after the edge that samples hresetn high, with core_clk
-       running at 1,125 MHz, and not at all while the forwarded core reset is asserted
+     - resets the AHB-Lite slave; a transfer started before the core side has left the forwarded reset waits in its
+       data phase, at most 2 wait states more than on a quiet port with core_clk running at 1,125 MHz; IDLE and BUSY
+       data phases never wait
 
 The kernel tables keep their contents through every reset and must be loaded by firmware after power-up.
 

@@ -73,11 +73,10 @@ A transfer ends with an ERROR response (hreadyout low with hresp high for one cy
 
 A transfer that ends with ERROR changes no register. hrdata is zero except in the last cycle of a read that ends OKAY.
 
-After hresetn rises, hreadyout stays low until the core side of the handshake has left the forwarded hresetn. The hold
-stalls IDLE and BUSY data phases as well, and it ends only while core_clk runs. With core_clk at 1,125 MHz, hreadyout is
-high again after the 4th hclk edge after the edge that first samples hresetn high. A transfer started in that time waits
-and then completes normally. While the forwarded core reset is asserted there is no hold, so no data phase waits on a core
-reset, however long.
+After hresetn rises, a NONSEQ or SEQ transfer waits in its data phase until the core side of the handshake has left the
+forwarded hresetn, and then completes normally. This needs core_clk to run. With core_clk at 1,125 MHz, a transfer whose
+address phase is sampled by the first hclk edge that samples hresetn high has 2 more wait states than on a quiet port.
+IDLE and BUSY data phases never wait, and no data phase waits on a core reset.
 
 Registers
 ---------

@@ -63,8 +63,10 @@ A marker is therefore recognised only as the first valid word after an idle cycl
 data can never be taken for one. A lane enters Search after reset. It enters Skip, and reports a lane error to the core
 domain, when a word must be written while the FIFO is full. That word and the rest of its payload are not written.
 
-A marker captured by the input register at rx_clk edge E is written into the FIFO at the next rx_clk edge. The FIFO entry
-becomes visible to deskew after the two synchronizer stages in the core domain.
+A word captured by the input register at rx_clk edge E is written into the FIFO at the next rx_clk edge, E+1, where the
+Gray write pointer moves past it at the same edge. The first synchronizer stage takes that pointer at the first core_clk
+edge at or after E+1, and the entry is in the core domain from the second stage's edge, one core cycle later. The FIFO
+head register adds one more cycle before deskew can pop it.
 
 Deskew
 ------
@@ -88,7 +90,7 @@ lane error, or when in Read the lane to be read has an empty FIFO or a marker at
 ABORT_COUNT and never reaches the read side of the symbol buffer.
 
 The first payload word leaves deskew at least 21 core cycles after the first core_clk edge at or after the rx_clk edge that
-captures the last of the four markers. The testbench adds this minimum to its latency bound.
+captures the last of the four markers.
 
 Sizing. The markers of different lanes arrive up to 3 lane words apart, plus 1 word of wander. The earliest lane then holds
 its marker for up to 4 words before the set aligns, plus 3 words of start delay and up to 3 words of pointer lag, 10 of its
@@ -298,9 +300,16 @@ held high a symbol leaves in 2,048 consecutive cycles.
 Latency
 -------
 
-The latency requirement runs from the last pilot entering the core domain (word 2,044 leaving deskew) to the symbol's
-first corrected word at the east pins with eq_ready high, at most 64 core cycles. The data window is fetched during the fit,
-so only the fit and the corrector and rotator pipelines count.
+The latency requirement runs from the last pilot, word 2,044, entering the core domain to the symbol's first corrected
+word at the east pins with eq_ready high, at most 64 core cycles. Word 2,044 is lane 0's last payload word, and it enters
+the core domain at the second synchronizer stage's edge given in Lane receive. The testbench computes that edge from the
+rx_clk0 edge at which it drives the word and counts to the core_clk edge that transfers the first corrected word.
+
+The design misses the requirement. Word 2,044 waits in lane 0's FIFO until deskew reads it in its turn, 8 cycles when
+lane 0's marker is the latest of the four, 28 when lane 0 leads by 3 words of skew and 1 of wander, and up to 34 when the
+symbol follows the previous payload without idle cycles, since deskew's Read state then starts 15 cycles after the
+previous word 2,047. From deskew's output the fit, corrector and rotator take the cycles in the table below; the data
+window is fetched during the fit.
 
 ==========================================================  ======
 Step                                                        Cycles
@@ -319,8 +328,8 @@ Output queue, prefetch and east register                    3
 Total                                                       57
 ==========================================================  ======
 
-The phase extractor has two CORDIC units that take alternate pilots, each one iteration a cycle, so together they accept one pilot every 8 cycles and only the divides run once per symbol. The first words of a Full bank are read ahead of the fit, so the read start costs no SRAM cycle after it. The testbench counts the core_clk edge that transfers the word, one more than the table. The measured figure is in
-the README's table of results.
+The phase extractor has two CORDIC units that take alternate pilots, each one iteration a cycle, so together they accept one pilot every 8 cycles and only the divides run once per symbol. The first words of a Full bank are read ahead of the fit, so the read start costs no SRAM cycle after it. The testbench counts the core_clk edge that transfers the word, one more than the table, so 58 cycles from deskew's
+output. The measured figure from the last pilot's entry is in the README's table of results.
 
 Clocks and resets
 -----------------
@@ -351,8 +360,8 @@ holds the lane's FIFO read side in reset, clearing the FIFO, and aborts a symbol
 marker again, and deskew waits for a fresh set of four markers. Minimum length: 2 rx_clk cycles.
 
 hresetn resets the AHB-Lite slave and, forwarded into the core domain, the core side of the register handshake. Register
-values are kept. Until the core side has left the forwarded reset, hreadyout is held low, so an access in the first cycle
-after hresetn rises waits rather than being lost. The forwarded core reset ends that hold at once. Minimum length: 2 hclk cycles.
+values are kept. Until the core side has left the forwarded reset, a transfer waits in its data phase, so an access in the
+first cycle after hresetn rises waits rather than being lost. IDLE and BUSY data phases do not wait. Minimum length: 2 hclk cycles.
 
 Each FIFO side leaves reset only after the other side has cleared, because each reset is long enough to reach the other side
 through its synchronizer before it ends. Every handshake toggle of the register port is cleared at both ends by either
