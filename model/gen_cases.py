@@ -294,6 +294,7 @@ class Case:
             return
         symbol["start"] = self.tsc.last_start
         symbol["first"] = self.tsc.last_first
+        symbol["made"] = self.tsc.last_made
         if not self.tsc.last_made:
             self.log("skip", base + FIT_DONE - 30, base + FIT_DONE + 12)
         self.log("rate", base + FIT_DONE - 30, base + FIT_DONE + 12, self.tsc.rate)
@@ -862,19 +863,31 @@ def run_phase():
     case = Case("phase", "file", 707, figures=("latency",))
     epsilon = 0.9 * 2 ** -13
     channel = Channel(17, epsilon, 0.3)
-    windows = [200, 200, 200, 200, 201, 201, 201, 201, 201]
-    realistic_stream(case, channel, 0xBEEF, windows, outcomes={4: "aborted"})
+    windows = [200, 200, 200, 200, 201, 201, 201, 201, 201, 202, 202]
+    realistic_stream(case, channel, 0xBEEF, windows, outcomes={4: "aborted", 9: "aborted"})
     case.symbols[4]["abort_time"] = 4 * PERIOD + 300
     prepare(case, [realistic_kernel(i) for i in range(256)], epsilon * 2 ** 28 * 1.3)
     case.lane_reset(0, 4 * PERIOD + 300, 3)
     case.follow_closely(7, 5)
+
+    # Symbol 9 follows 8 with no idle cycle, so its Read starts while the fit of 8 still runs. Lane 2 holds back
+    # its payload word 1 for 24 cycles, longer than its 16-entry FIFO can cover, so deskew aborts 9 at word 6,
+    # about 15 cycles before that fit ends.
+    case.follow_closely(9, 0)
+    case.lane_gap(2, 9, 1, 24)
+    case.symbols[9]["abort_time"] = (9 * PERIOD - 31, 9 * PERIOD)
+
     case.start_lanes()
     case.at(3, 100)
     case.read_register(RATE)
     case.at(9, 560)
     for address in (RATE, ABORT_COUNT, SKIP_COUNT, DROP_COUNT, LANE_ERROR_COUNT):
         case.read_register(address)
+    case.at(11, 560)
+    for address in (RATE, ABORT_COUNT, SKIP_COUNT):
+        case.read_register(address)
     case.end()
+    assert case.symbols[8]["made"] and not case.symbols[10]["made"]
     rates = [model.signed(e[3], 32) for e in case.events if e[2] == "rate"]
     assert all(r > 0 for r in rates[1:]), rates
     check_tracking(case)
