@@ -206,3 +206,49 @@ arithmetic and a stand-alone synthesis of the old and new module with ideal wire
      - style
      - Shortened comment, widths from WIDTH.
      - not checked in CI
+
+Overlapping symbols and the register port after a reset
+-------------------------------------------------------
+
+Deskew discarded a symbol whose markers came within about 12 lane cycles of the previous payload, and the register port
+stalled every data phase through a core reset. The mend lets the pilot tracker take a symbol while the previous fit runs
+and lets no IDLE or BUSY data phase wait. The hazards below were found by working the new overlap through the tracker's
+timing; each has a test that was checked to fail when that part of the mend is undone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The next symbol starts at fit step 17 at the earliest, and clearing the sums at its start wipes distance_sum,
+       which the fit reads up to step 19.
+     - serious
+     - The sums are cleared 5 cycles after the start, 6 cycles before the first pilot's count.
+     - resets_ahb (close symbol with no idle cycle)
+   * - V2
+     - The catch-up over missing symbols adds b_last before the running fit has written it.
+     - serious
+     - The catch-up waits until no fit is pending.
+     - pilots, resets_ahb (close symbols one count late)
+   * - V3
+     - The next symbol's setup reads last count, last window and reference valid before the running fit wrote them.
+     - serious
+     - They are recorded at word 2,047.
+     - window, phase, pilots, resets_ahb
+   * - V4
+     - An abort of the next symbol cleared the running fit of a complete symbol.
+     - serious
+     - A fit whose symbol is complete is not cleared by an abort.
+     - phase (symbol aborted at its word 6 while the fit of the symbol before it runs)
+   * - V5
+     - hreadyout followed the hresetn hold one cycle late, so an IDLE data phase waited once even inside a core reset,
+       and the hold stalled IDLE and BUSY data phases.
+     - serious
+     - The hold is gone. A transfer waits in its own data phase until the core side has left the forwarded reset.
+     - resets_core (both orders of hresetn and a long core reset); every run checks that no IDLE or BUSY data phase
+       waits
