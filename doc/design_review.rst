@@ -239,7 +239,7 @@ timing; each has a test that was checked to fail when that part of the mend is u
      - The next symbol's setup reads last count, last window and reference valid before the running fit wrote them.
      - serious
      - They are recorded at word 2,047.
-     - window, phase, pilots, resets_ahb
+     - pilots, phase, resets_ahb
    * - V4
      - An abort of the next symbol cleared the running fit of a complete symbol.
      - serious
