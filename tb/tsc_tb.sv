@@ -985,6 +985,32 @@ module tsc_tb;
     $finish(0);
   endtask
 
+  // The branches are joined by a wait rather than a join: Verilator's coverage build splits the
+  // long initial block and loses the join's state between the parts.
+  task automatic power_up_release(int core_cycles, int hclk_cycles);
+    fork
+      begin
+        repeat (core_cycles) @(posedge core_clk);
+        #(core_drive);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (hclk_cycles) @(posedge hclk);
+        #(hclk_drive);
+        hresetn = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge core_clk);
+        east_monitor = 1;
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        ahb_monitor = 1;
+      end
+    join_none
+    wait (core_rst_n === 1'b1 && hresetn === 1'b1 && east_monitor && ahb_monitor);
+  endtask
+
   initial begin
     real limit;
     int core_cycles;
@@ -1062,26 +1088,7 @@ module tsc_tb;
         finish_run();
       end
     join_none
-    fork
-      begin
-        repeat (core_cycles) @(posedge core_clk);
-        #(core_drive);
-        core_rst_n = 1'b1;
-      end
-      begin
-        repeat (hclk_cycles) @(posedge hclk);
-        #(hclk_drive);
-        hresetn = 1'b1;
-      end
-      begin
-        repeat (3) @(posedge core_clk);
-        east_monitor = 1;
-      end
-      begin
-        repeat (2) @(posedge hclk);
-        ahb_monitor = 1;
-      end
-    join
+    power_up_release(core_cycles, hclk_cycles);
     repeat (12) @(posedge hclk);
     #(hclk_drive);
     hclk_aligned = 1;
