@@ -22,8 +22,10 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASA
 # drives the nearest leaf buffer of the SRAM's own register tree, so it stands as a sibling of
 # that leaf. Joined to a leaf net directly, SRAMs 40 to 50 um from the nearest leaf buffer were
 # clocked up to 45 ps after the latest flop. Leaf nets of other domains and of gated branches lie
-# close by too, so the name must match.
-set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+# close by too, so the name must match. The buffer is a BUFx12 because an SRAM's clock pin is
+# 25 fF: behind BUFx4 the SRAMs came 3 to 29 ps after the latest flop at SS and core_clk's skew
+# read 87.6 ps after this stage (r14's first tree).
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach {iterm root_net} $sram_clocks {
