@@ -93,12 +93,13 @@ above the specification's 350 ps insertion limit. The builder's own non-default 
 nets. Clock wires are estimated on M5 and M6, whose resistance is well below the platform's average.
 
 The builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops. Their clock pins are
-therefore taken off the clock net before the tree is built. Afterwards each SRAM gets a BUFx4 of its own beside its clock
-pin, fed from the input net of the nearest leaf buffer of its own domain's register tree, so that the SRAM is clocked as
+therefore taken off the clock net before the tree is built. Afterwards each SRAM gets a BUFx12 of its own beside its
+clock pin, whose load is 25 fF, fed from the input net of the nearest leaf buffer of its own domain's register tree, so that the SRAM is clocked as
 a sibling of that leaf. The north row's clock pins lie 46 to 48 um from the nearest leaf buffer, and joined to a leaf
 net directly they were clocked up to 45 ps after the latest flop (run r08). Only leaf buffers named after the domain's
 register tree qualify, because leaf nets of other domains and of gated branches lie close by, and the stage stops if
-none is found. The clock gates are balanced by the builder as sinks of their own.
+none is found. With a BUFx4 there, every SRAM of run r14's first tree came after the latest flop, and core_clk's skew
+read 87.6 ps at SS after the tree stage; with the BUFx12 it read 71.9 ps. The clock gates are balanced by the builder as sinks of their own.
 
 The tree builder drives hclk's 88 flops from its third level, on nets of up to 80 x 60 um whose far pins saw 98 ps of
 clock slew at typical in run r09, against 60 ps. Every hclk sink is therefore moved under a BUFx4 of its own 20 um bin
