@@ -83,8 +83,15 @@ proc eco_vt_round {setup_margin hold_margin} {
         break
       }
       if {$swapped} continue
-      # no data cell left to slow: the capturing register's flavours, whichever gives the best hold
-      set end_inst [sta::sta_to_db_inst [get_cells -of_objects [pin_by_name $end_name]]]
+      # no data cell left to slow: the capturing register's flavours, whichever gives the best hold;
+      # an output port has no register here and is left as it is
+      set done($end_name) 1
+      set end_cells [get_cells -quiet -of_objects [pin_by_name $end_name]]
+      if {[llength $end_cells] != 1} {
+        puts "eco: no data cell or register to swap for hold at $end_name"
+        continue
+      }
+      set end_inst [sta::sta_to_db_inst $end_cells]
       set first [[$end_inst getMaster] getName]
       set best $first
       set best_hold [get_property [pin_by_name $end_name] slack_min]
@@ -97,7 +104,6 @@ proc eco_vt_round {setup_margin hold_margin} {
         }
         vt_undo $end_inst $first
       }
-      set done($end_name) 1
       if {$best ne $first} {
         vt_undo $end_inst $best
         puts "eco: [$end_inst getName] $first to $best for hold at $end_name"
