@@ -32,6 +32,16 @@ switch $::env(CHECK_FAULT) {
     for {set count 0} {$count < 4} {incr count} {
       insert_buffer -load_pins $target -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name gray_delay -net_name gray_delay
     }
+
+    # On a routed database the old wire still ends on the moved load pin, which extraction reads
+    # as a short (ODB-0390 on r14), so the wires of every net at the delay cells are removed.
+    foreach inst [$block getInsts] {
+      if {![string match gray_delay* [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+    }
   }
   cell {
     # standard cells swapped to SLVT until 40% of them are
