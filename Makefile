@@ -24,7 +24,7 @@ test: bench
 
 # The whole sign-off: the flow to GDS, the sign-off command in both modes at every corner, then
 # the project's own checks on the final database, each also on a bad copy where it must fail;
-# then the same for release 1.1's ECO database (eco/eco.mk).
+# then the same for the ECO database with the hrdata pin buffers (eco/eco.mk).
 SIGNOFF_OUT := build/signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=

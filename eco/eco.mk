@@ -1,4 +1,4 @@
-# Release 1.1: buffers at the hrdata pins, an ECO on release 1.0's final database
+# Buffers at the hrdata pins, an ECO on the flow's final database
 
 ECO_BUILD ?= build/eco
 ECO_BASE_BUILD := build/flow
@@ -49,13 +49,13 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco_splice.stamp
 $(ECO_BUILD)/tsc.gds: $(ECO_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py $(ECO_BUILD)/final.def $(ECO_BUILD)/tsc.gds
 
-# the floorplan rules hold the ECO's database to release 1.0's floorplan
+# the floorplan rules hold the ECO's database to the flow's floorplan
 $(ECO_BUILD)/floorplan.odb: $(ECO_BASE_BUILD)/floorplan.odb
 	cp $< $@
 
 endif
 
-# views and own checks of the ECO database, by the same targets as release 1.0's
+# views and own checks of the ECO database, by the same targets as the flow database's
 ECO_MAKE = $(MAKE) FLOW_BUILD=$(ECO_BUILD) FINAL_STAGE=final SIM_BUILD=$(ECO_BUILD)/sims CHECKS_BUILD=$(ECO_BUILD)/checks
 
 eco-views: $(ECO_BUILD)/tsc.gds
@@ -83,14 +83,14 @@ port-edges:
 	  > $(FLOW_BUILD)/logs/port_edges_$(PORT_EDGE_CORNER).log 2>&1; status=$$?; \
 	  cat $(FLOW_BUILD)/reports/port_edges_$(PORT_EDGE_CORNER).txt; exit $$status
 
-# the check must fail on release 1.0's database, whose hrdata[0] reaches its pin with a 208 ps edge
+# the check must fail on the flow's database, where the hrdata port buffers lie far from the pins
 port-edges-fault:
 	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
 	@if CHECK_ODB=$(ECO_BASE_BUILD)/final.odb CHECK_SPEF=$(ECO_BASE_BUILD)/views/tsc_SS.spef VIEW_CORNER=SS \
 	  CHECK_REPORT=$(FLOW_BUILD)/reports/port_edges_fault.txt \
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/port_edges.tcl \
 	  > $(FLOW_BUILD)/logs/port_edges_fault.log 2>&1; then \
-	  echo "port-edges-fault: FAIL, the check passed release 1.0's hrdata"; exit 1; fi
+	  echo "port-edges-fault: FAIL, the check passed the flow database's hrdata"; exit 1; fi
 	@grep -E '^FAIL: hrdata\[0\] edge' $(FLOW_BUILD)/reports/port_edges_fault.txt \
 	  || { tail -n 5 $(FLOW_BUILD)/logs/port_edges_fault.log; echo "port-edges-fault: FAIL, no FAIL line for hrdata[0]"; exit 1; }
-	@echo "port-edges-fault: PASS, the check fails on release 1.0's database"
+	@echo "port-edges-fault: PASS, the check fails on the flow's database"
