@@ -2,9 +2,10 @@ Llandovery-TSC integration notes
 ================================
 
 ``tsc`` is a flat hard block of 288.36 x 181.98 um in ASAP7 with its origin at the lower left corner. Signals route on
-M1 to M7, and M8 and M9 carry only VDD and VSS as a continuation of the chip's grid. Release 1.1 is release 1.0's
-layout (run r12) with a buffer at each hrdata pin, placed and routed by ECO (run r13); its pins, outline, grid and
-clock tree are those of release 1.0. Each figure below names the run that measured it. The pin, strap and port-timing
+M1 to M7, and M8 and M9 carry only VDD and VSS as a continuation of the chip's grid. Release 1.2 is run r14: the whole
+flow from synthesis, and then a buffer at each hrdata pin, placed and routed by ECO on that database. Its pins, outline
+and grid are those of releases 1.0 and 1.1 (runs r12 and r13), and its clock tree is new. Each figure below names the
+run that measured it; figures of r12 and r13 were not measured again on r14 where they are left. The pin, strap and port-timing
 tables are written by ``scripts/pin_table.tcl`` (from the database) and ``scripts/port_timing.tcl`` (from the timing
 models).
 
@@ -13,7 +14,7 @@ Pins
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5 on the north and south edges. Positions are
 pin centres along the edge in um (y on the west and east edges, x on the north and south edges), run r12, and the
-table reads the same on run r13's database.
+table reads the same on the databases of runs r13 and r14 (r14: its ECO database).
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +333,7 @@ The drop figure assumes the chip's bumps at 50 um pitch in both directions for e
 25 + 50k um and 15 VSS bumps offset by half a pitch. Each bump is modelled as source points on the M9 straps under its
 16 um pad (88 points for VDD, 54 for VSS). Static drop is 2.35% (16.5 mV) at TT in run r12's sign-off against the
 specification's 3% for the block, so the chip's own drop must stay within what is left of its budget. Run r13's
-drop is the same. The drop rests on the power figure below, and both are estimates, because the SRAMs' power is.
+drop is the same, and run r14's sign-off reads 2.36% (16.5 mV) on VSS and 1.46% on VDD. The drop rests on the power figure below, and both are estimates, because the SRAMs' power is.
 
 Power
 -----
@@ -341,7 +342,8 @@ Sign-off computes power at TT on the workload run of the testbench (25.9 us of t
 per instance, and then adds the SRAMs' power.macro_mw of the sign-off limits, 2.5 mW for each SRAM, on top of what the
 SRAMs' Liberty gives them. Each SRAM is therefore counted at about 5.66 mW (3.16 mW from Liberty, 3.03 of it internal
 power, and 2.5 mW added), both in the power and in the static drop, and not at the specification's 2.5 mW. The figures
-below are run r13's sign-off (run r12's differ by under 0.02 mW in every row).
+below are run r13's sign-off (run r12's differ by under 0.02 mW in every row). Run r14's sign-off gives 145.5 mW on both of its databases in
+total; its breakdown by group was not computed.
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +419,9 @@ Every third M7 track of the block is reserved for chip nets: 1,502 of 4,506 trac
 of 0.032 um at 0.032 um spacing. The abstract leaves 0.048 um clear on each side of every reserved track and obstructs
 the rest of M7 over the whole block.
 
-The layout keeps every shape off the reserved tracks and their keep-outs (floorplan rules check on runs r12 and r13),
-and the abstracts written from r12's database by the views of commit 635e72a and from r13's leave all 1,502 of them
-free (read-back table below), so the chip can route over the block on those tracks. In run r09 only 23 were free,
+The layout keeps every shape off the reserved tracks and their keep-outs (floorplan rules check on runs r12, r13 and
+r14), and the abstracts written from r12's database by the views of commit 635e72a, from r13's and from both of r14's
+leave all 1,502 of them free (read-back table below), so the chip can route over the block on those tracks. In run r09 only 23 were free,
 because the grid's M6 to M8 landings crossed them, and r12's first abstract freed only 52, because the LEF writer
 merged the landings under each M8 strap into one bar across the block.
 
@@ -427,12 +429,10 @@ Clocks
 ------
 
 Insertion and skew are measured by the clock report over every flop and SRAM clock pin, from the clock port, with
-extracted parasitics and no derates (run r12). Each lane's root and hclk's root carry a chain of BUFx4 buffers that
-brings their mean arrival at SS near core_clk's, so that the test clock meets trees of about equal insertion in shift
-mode; a top that balances these clocks against its own should count from these figures. In run r13 (release 1.1)
-core_clk reads 71.8 ps of skew and 319.8 ps of insertion at SS (53.5 and 209.4 ps at FF), and hclk's latest sink 287.5
-ps at SS (189.6 ps at FF), because one hclk leaf net and some wires beside core_clk's were rerouted by the ECO; every
-other figure of the table is unchanged.
+extracted parasitics and no derates (run r14, its ECO database; the flow database reads the same except hclk, 16.0 ps
+and 293.8 ps at SS, a change after the ECO whose cause was not traced). Each lane's root and hclk's root carry a chain of
+BUFx4 buffers that brings their mean arrival at SS near core_clk's, so that the test clock meets trees of about equal
+insertion in shift mode; a top that balances these clocks against its own should count from these figures.
 
 .. list-table::
    :header-rows: 1
@@ -445,76 +445,76 @@ other figure of the table is unchanged.
      - Earliest (ps)
    * - core_clk
      - SS
-     - 9267
-     - 68.3
-     - 316.4
-     - 248.1
+     - 9270
+     - 65.1
+     - 323.1
+     - 258.1
    * - core_clk
      - FF
-     - 9267
-     - 51.3
-     - 207.3
-     - 155.9
+     - 9270
+     - 55.3
+     - 217.4
+     - 162.1
    * - rx_clk0
      - SS
      - 1140
-     - 19.9
-     - 306.1
-     - 286.2
+     - 21.8
+     - 326.7
+     - 304.9
    * - rx_clk0
      - FF
      - 1140
-     - 13.5
-     - 193.5
-     - 180.0
+     - 10.9
+     - 204.3
+     - 193.4
    * - rx_clk1
      - SS
      - 1140
-     - 10.2
-     - 305.6
-     - 295.4
+     - 15.2
+     - 320.6
+     - 305.4
    * - rx_clk1
      - FF
      - 1140
-     - 16.0
-     - 199.6
-     - 183.6
+     - 7.5
+     - 201.7
+     - 194.1
    * - rx_clk2
      - SS
      - 1140
-     - 27.5
-     - 313.4
-     - 285.9
+     - 17.1
+     - 323.4
+     - 306.3
    * - rx_clk2
      - FF
      - 1140
-     - 14.6
-     - 198.5
-     - 183.9
+     - 10.8
+     - 205.0
+     - 194.2
    * - rx_clk3
      - SS
      - 1140
-     - 22.3
-     - 308.8
-     - 286.5
-   * - rx_clk3
-     - FF
-     - 1140
-     - 8.7
-     - 192.4
-     - 183.7
-   * - hclk
-     - SS
-     - 88
      - 22.6
-     - 285.8
-     - 263.2
+     - 330.2
+     - 307.6
+   * - rx_clk3
+     - FF
+     - 1140
+     - 9.6
+     - 207.2
+     - 197.6
+   * - hclk
+     - SS
+     - 87
+     - 16.1
+     - 297.5
+     - 281.4
    * - hclk
      - FF
-     - 88
-     - 15.4
-     - 188.6
-     - 173.2
+     - 87
+     - 12.0
+     - 196.6
+     - 184.5
 
 In shift mode the test clock (100 MHz) is driven onto all six clock ports.
 
@@ -524,8 +524,8 @@ Port timing at the pin
 The figures come from the timing models, with an ideal clock edge at the clock pin and no input slew. A
 clock-to-output figure is read at 5 fF outside the block plus the output pin's own capacitance, as a timer adds them
 (see Using the timing models). Setup and hold are the times before and after that edge at which a data pin must be stable (a negative setup
-means the data may arrive after the edge), and the ranges run over the bits and both data edges (run r13, the views
-of release 1.1's database).
+means the data may arrive after the edge), and the ranges run over the bits and both data edges (run r14, the views
+of release 1.2's database, which has the hrdata pin buffers).
 
 .. list-table::
    :header-rows: 1
@@ -539,297 +539,297 @@ of release 1.1's database).
    * - core_rst_n
      - hold
      - core_clk
-     - 120.6 to 139.7
-     - 115.3 to 127.9
-     - 113.0 to 124.2
+     - 128.3 to 153.9
+     - 122.5 to 138.4
+     - 118.6 to 132.2
    * - core_rst_n
      - setup
      - core_clk
-     - -102.2 to -91.5
-     - -101.6 to -94.1
-     - -100.5 to -95.6
+     - -110.5 to -95.3
+     - -107.4 to -99.9
+     - -107.0 to -102.8
    * - eq_data
      - clock-to-output
      - core_clk
-     - 363.5 to 421.3
-     - 278.1 to 315.0
-     - 229.9 to 257.6
+     - 383.7 to 432.0
+     - 295.1 to 326.4
+     - 245.3 to 269.2
    * - eq_ready
      - hold
      - core_clk
-     - 107.2 to 121.5
-     - 104.4 to 113.4
-     - 103.5 to 112.2
+     - 129.7 to 144.7
+     - 122.2 to 131.4
+     - 118.9 to 127.8
    * - eq_ready
      - setup
      - core_clk
-     - 49.1 to 66.4
-     - 8.6 to 12.1
-     - -14.9 to -14.8
+     - 36.1 to 48.8
+     - -9.7 to 1.8
+     - -35.5 to -25.2
    * - eq_valid
      - clock-to-output
      - core_clk
-     - 416.3 to 426.5
-     - 319.2 to 324.2
-     - 264.8 to 267.2
+     - 467.5 to 477.1
+     - 349.7 to 355.2
+     - 284.2 to 287.7
    * - haddr
      - hold
      - hclk
-     - 39.4 to 185.9
-     - 49.4 to 149.3
-     - 59.5 to 131.8
+     - -18.9 to 184.0
+     - 17.1 to 150.1
+     - 39.8 to 138.2
    * - haddr
      - setup
      - hclk
-     - -24.2 to 177.1
-     - -40.6 to 88.1
-     - -50.6 to 36.9
+     - 79.8 to 213.8
+     - 22.6 to 113.4
+     - -13.2 to 55.0
    * - hrdata
      - clock-to-output
      - hclk
-     - 463.3 to 654.5
-     - 347.1 to 470.6
-     - 279.7 to 365.3
+     - 413.2 to 625.1
+     - 310.5 to 454.8
+     - 253.0 to 358.7
    * - hready
      - hold
      - hclk
-     - 153.9 to 165.4
-     - 131.4 to 138.7
-     - 118.3 to 125.2
+     - 81.7 to 123.5
+     - 89.1 to 109.2
+     - 94.3 to 102.4
    * - hready
      - setup
      - hclk
-     - -12.3 to 0.8
-     - -34.8 to -29.4
-     - -39.5 to -36.4
+     - 113.1 to 157.8
+     - 51.1 to 80.8
+     - 16.0 to 35.8
    * - hreadyout
      - clock-to-output
      - hclk
-     - 410.9 to 413.8
-     - 307.0 to 308.0
-     - 248.1 to 248.2
+     - 523.9 to 528.8
+     - 388.9 to 392.9
+     - 313.1 to 316.5
    * - hresetn
      - hold
      - hclk
-     - 158.3 to 172.4
-     - 130.8 to 144.5
-     - 120.5 to 130.4
+     - 170.5 to 177.5
+     - 144.3 to 145.4
+     - 130.2 to 131.9
    * - hresetn
      - setup
      - hclk
-     - 280.2 to 301.3
-     - 175.8 to 189.8
-     - 112.7 to 125.7
+     - 290.3 to 313.4
+     - 184.8 to 196.1
+     - 124.2 to 128.8
    * - hresp
      - clock-to-output
      - hclk
-     - 458.7 to 461.5
-     - 337.2 to 338.2
-     - 267.3 to 267.5
+     - 556.1 to 558.5
+     - 403.0 to 404.1
+     - 315.5 to 317.2
    * - hsel
      - hold
      - hclk
-     - 158.2 to 167.6
-     - 134.5 to 140.2
-     - 120.9 to 126.3
+     - 82.4 to 124.8
+     - 89.8 to 110.4
+     - 95.1 to 103.6
    * - hsel
      - setup
      - hclk
-     - -14.0 to -3.1
-     - -37.6 to -30.5
-     - -40.7 to -37.4
+     - 111.8 to 157.1
+     - 49.9 to 80.1
+     - 14.8 to 34.9
    * - hsize
      - hold
      - hclk
-     - 43.7 to 70.8
-     - 52.6 to 74.5
-     - 62.2 to 79.7
+     - -21.7 to 20.6
+     - 15.0 to 47.6
+     - 38.2 to 65.5
    * - hsize
      - setup
      - hclk
-     - -7.0 to 51.7
-     - -27.8 to 4.5
-     - -40.3 to -21.5
+     - 81.3 to 106.8
+     - 23.1 to 43.6
+     - -13.2 to 4.9
    * - htrans
      - hold
      - hclk
-     - 161.7 to 169.6
-     - 137.2 to 141.6
-     - 123.2 to 127.4
+     - 83.1 to 125.4
+     - 90.2 to 110.6
+     - 95.4 to 103.8
    * - htrans
      - setup
      - hclk
-     - -14.1 to -4.9
-     - -37.3 to -29.9
-     - -40.5 to -37.0
+     - 111.6 to 156.8
+     - 50.0 to 80.0
+     - 15.0 to 35.0
    * - hwdata
      - hold
      - hclk
-     - 25.0 to 217.4
-     - 21.2 to 173.9
-     - 29.9 to 150.0
+     - 124.2 to 219.8
+     - 113.0 to 174.6
+     - 106.7 to 154.7
    * - hwdata
      - setup
      - hclk
-     - -178.1 to 20.6
-     - -144.6 to 11.9
-     - -126.7 to -0.2
+     - -180.4 to -79.4
+     - -149.0 to -82.3
+     - -131.9 to -81.3
    * - hwrite
      - hold
      - hclk
-     - 143.6 to 166.1
-     - 117.8 to 133.6
-     - 102.8 to 115.6
+     - 174.0 to 180.9
+     - 146.2 to 153.5
+     - 129.6 to 138.6
    * - hwrite
      - setup
      - hclk
-     - -131.2 to -114.0
-     - -108.9 to -98.2
-     - -94.6 to -87.4
+     - -146.1 to -142.5
+     - -127.4 to -125.6
+     - -117.3 to -116.8
    * - rx_data0
      - hold
      - rx_clk0
-     - 109.4 to 143.0
-     - 102.7 to 126.1
-     - 101.1 to 123.4
+     - 97.6 to 137.8
+     - 97.8 to 123.6
+     - 97.8 to 121.4
    * - rx_data0
      - setup
      - rx_clk0
-     - -113.9 to -72.6
-     - -104.2 to -82.1
-     - -100.9 to -85.1
+     - -108.2 to -59.9
+     - -101.4 to -75.7
+     - -99.0 to -81.8
    * - rx_data1
      - hold
      - rx_clk1
-     - 39.5 to 135.1
-     - 58.5 to 119.1
-     - 70.8 to 118.2
+     - 30.9 to 154.5
+     - 51.8 to 131.8
+     - 65.0 to 126.7
    * - rx_data1
      - setup
      - rx_clk1
-     - -105.4 to -9.0
-     - -98.5 to -38.4
-     - -96.3 to -55.1
+     - -124.7 to 1.8
+     - -111.3 to -31.1
+     - -105.2 to -49.2
    * - rx_data2
      - hold
      - rx_clk2
-     - 67.2 to 138.0
-     - 74.6 to 122.9
-     - 81.4 to 119.2
+     - 13.5 to 149.7
+     - 40.3 to 129.6
+     - 56.4 to 123.9
    * - rx_data2
      - setup
      - rx_clk2
-     - -109.4 to -36.1
-     - -100.5 to -54.4
-     - -97.4 to -65.8
+     - -120.3 to 17.0
+     - -108.1 to -20.7
+     - -102.8 to -41.5
    * - rx_data3
      - hold
      - rx_clk3
-     - 87.8 to 145.6
-     - 87.8 to 127.9
-     - 90.2 to 123.7
+     - 94.3 to 143.1
+     - 94.8 to 126.8
+     - 96.1 to 124.8
    * - rx_data3
      - setup
      - rx_clk3
-     - -116.7 to -54.3
-     - -105.5 to -67.9
-     - -101.4 to -74.5
+     - -113.4 to -56.8
+     - -105.3 to -73.0
+     - -102.5 to -80.1
    * - rx_rst_n0
      - hold
      - rx_clk0
-     - 101.9 to 127.7
-     - 99.4 to 112.9
-     - 100.2 to 110.0
+     - 100.9 to 131.7
+     - 101.2 to 116.8
+     - 104.6 to 113.4
    * - rx_rst_n0
      - setup
      - rx_clk0
-     - -61.7 to -58.6
-     - -73.4 to -65.5
-     - -77.8 to -70.8
+     - -63.0 to -61.3
+     - -76.0 to -70.1
+     - -81.7 to -75.4
    * - rx_rst_n1
      - hold
      - rx_clk1
-     - 108.0 to 132.1
-     - 105.0 to 117.5
-     - 106.8 to 114.5
+     - 76.7 to 97.9
+     - 84.1 to 97.6
+     - 89.7 to 101.4
    * - rx_rst_n1
      - setup
      - rx_clk1
-     - -69.0 to -64.8
-     - -79.9 to -71.9
-     - -83.9 to -76.9
+     - -16.1 to 0.4
+     - -43.8 to -31.3
+     - -57.7 to -49.4
    * - rx_rst_n2
      - hold
      - rx_clk2
-     - 85.6 to 100.3
-     - 84.8 to 94.5
-     - 88.9 to 96.2
+     - 106.6 to 134.3
+     - 105.8 to 120.7
+     - 107.1 to 116.1
    * - rx_rst_n2
      - setup
      - rx_clk2
-     - -48.1 to -35.0
-     - -60.9 to -50.2
-     - -66.9 to -59.5
+     - -68.2 to -61.5
+     - -80.3 to -70.8
+     - -84.7 to -77.0
    * - rx_rst_n3
      - hold
      - rx_clk3
-     - 107.3 to 134.1
-     - 103.7 to 117.5
-     - 104.7 to 113.0
+     - 101.9 to 131.3
+     - 102.6 to 116.9
+     - 106.2 to 114.3
    * - rx_rst_n3
      - setup
      - rx_clk3
-     - -68.8 to -66.8
-     - -78.7 to -71.3
-     - -82.0 to -75.1
+     - -64.0 to -62.4
+     - -77.2 to -71.3
+     - -83.1 to -76.8
    * - rx_valid0
      - hold
      - rx_clk0
-     - 111.9 to 124.4
-     - 101.7 to 113.1
-     - 98.0 to 111.1
+     - 112.1 to 121.4
+     - 103.5 to 114.4
+     - 100.5 to 113.5
    * - rx_valid0
      - setup
      - rx_clk0
-     - -87.9 to -82.7
-     - -90.1 to -81.8
-     - -89.3 to -82.5
+     - -83.8 to -81.9
+     - -90.2 to -83.1
+     - -91.2 to -84.6
    * - rx_valid1
      - hold
      - rx_clk1
-     - 89.2 to 107.2
-     - 88.7 to 101.9
-     - 90.1 to 103.4
+     - 31.7 to 53.7
+     - 51.5 to 66.6
+     - 64.2 to 78.7
    * - rx_valid1
      - setup
      - rx_clk1
-     - -69.8 to -59.1
-     - -77.8 to -68.4
-     - -81.1 to -74.3
+     - -15.3 to 1.5
+     - -42.4 to -30.2
+     - -56.1 to -48.1
    * - rx_valid2
      - hold
      - rx_clk2
-     - 84.4 to 101.3
-     - 83.2 to 96.1
-     - 84.0 to 97.3
+     - 105.6 to 123.3
+     - 99.7 to 115.7
+     - 98.4 to 113.1
    * - rx_valid2
      - setup
      - rx_clk2
-     - -64.5 to -55.1
-     - -72.7 to -63.5
-     - -75.6 to -68.8
+     - -86.7 to -75.5
+     - -91.0 to -80.1
+     - -91.4 to -83.2
    * - rx_valid3
      - hold
      - rx_clk3
-     - 113.3 to 126.6
-     - 102.9 to 115.6
-     - 99.1 to 112.8
+     - 121.2 to 129.7
+     - 109.7 to 120.5
+     - 105.6 to 118.8
    * - rx_valid3
      - setup
      - rx_clk3
-     - -89.6 to -83.8
-     - -91.5 to -83.0
-     - -90.7 to -83.6
+     - -91.8 to -90.5
+     - -96.2 to -89.2
+     - -96.4 to -89.7
 
 The models carry no OCV derate, so the chip applies its own to the block's arcs. Each output has one clock-to-output table,
 the late one, which is used for hold as well. In run r13 the early figure in the layout lies up to 16.9 ps (SS) and
@@ -876,7 +876,7 @@ Scan
 ----
 
 Shift mode holds scan_en at 1 and times every scan port with 3.0 ns input and output delay against the test clock.
-The chains are traced from the database by ``tb/scan_chains.tcl``, and every chain was flushed on run r12's final
+The chains are traced from the database by ``tb/scan_chains.tcl``, and every chain was flushed on run r14's final
 netlist (``make scan-flush``). A chain of odd length returns its data inverted, since ASAP7's scan flop has only QN.
 
 .. list-table::
@@ -900,18 +900,18 @@ netlist (``make scan-flush``). A chain of odd length returns its data inverted, 
    * - 2
      - scan_in[2], scan_out[2]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 3
      - scan_in[3], scan_out[3]
      - core_clk
-     - 617
-     - inverted
+     - 616
+     - not inverted
    * - 4
      - scan_in[4], scan_out[4]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 5
      - scan_in[5], scan_out[5]
      - core_clk
@@ -920,18 +920,18 @@ netlist (``make scan-flush``). A chain of odd length returns its data inverted, 
    * - 6
      - scan_in[6], scan_out[6]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 7
      - scan_in[7], scan_out[7]
      - core_clk
-     - 617
-     - inverted
+     - 616
+     - not inverted
    * - 8
      - scan_in[8], scan_out[8]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 9
      - scan_in[9], scan_out[9]
      - core_clk
@@ -940,18 +940,18 @@ netlist (``make scan-flush``). A chain of odd length returns its data inverted, 
    * - 10
      - scan_in[10], scan_out[10]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 11
      - scan_in[11], scan_out[11]
      - core_clk
-     - 617
-     - inverted
+     - 616
+     - not inverted
    * - 12
      - scan_in[12], scan_out[12]
      - core_clk
-     - 616
-     - not inverted
+     - 617
+     - inverted
    * - 13
      - scan_in[13], scan_out[13]
      - core_clk
@@ -965,8 +965,8 @@ netlist (``make scan-flush``). A chain of odd length returns its data inverted, 
    * - 15
      - scan_in[15], scan_out[15]
      - hclk
-     - 88
-     - not inverted
+     - 87
+     - inverted
    * - 16
      - scan_in[16], scan_out[16]
      - rx_clk0
