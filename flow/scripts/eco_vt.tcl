@@ -83,8 +83,9 @@ proc eco_vt_round {setup_margin hold_margin} {
         break
       }
       if {$swapped} continue
-      # no data cell left to slow: the capturing register's flavours, whichever gives the best hold;
-      # an output port has no register here and is left as it is
+      # no data cell left to slow: the capturing register's flavours, whichever gives the best hold.
+      # An endpoint whose name finds no single cell, such as an SRAM's write-data pin, is passed
+      # over with a line in the log.
       set done($end_name) 1
       set end_cells [get_cells -quiet -of_objects [pin_by_name $end_name]]
       if {[llength $end_cells] != 1} {

@@ -15,8 +15,9 @@ report_stage global_route_before_repair
 
 # Repair with routed estimates, then legalize and reroute what moved. Sign-off read hold at FF
 # 7.3 ps below the flow's figure at this stage (r09: +5.0 here, -2.3 there), so the hold margin
-# is 13 ps. The slew margin of 20% covers the routed nets' detour from the global route.
-repair_design -slew_margin 20 -cap_margin 10
+# is 13 ps. The slew margin of 20% covers the routed nets' detour from the global route. A long
+# net can read far slower routed than estimated here, so no driver keeps over 100 um of wire.
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0 -hold_margin 13 -repair_tns 20 -max_passes $::env(REPAIR_PASSES)
 global_route -start_incremental
 detailed_placement

@@ -17,6 +17,8 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 13 -setup_margin 0 -repair_tns 100
+# the last repair before detailed routing: electrical limits over what timing repair has changed
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 10
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
