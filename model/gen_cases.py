@@ -966,9 +966,11 @@ def run_resets_core():
 
 
 def run_resets_ahb():
-    # lane 2 trails lane 0 by 3 words at even symbols' markers and by 4 at odd ones
+    # lane 2 trails lane 0 by 3 words plus a slow wander of up to 1, 3.96 at the markers of both symbols 2 and 3
+    wander_period = 24 * PERIOD
+    peak = 2 * PERIOD + 256
     lanes = {"skew": [0, 1800, 3000, 900], "wander": [0, 0, 1000, 0], "delay": [1420, 200, 900, 650],
-             "wander_period": 2 * PERIOD, "wander_phase": 0}
+             "wander_period": wander_period, "wander_phase": (wander_period // 2 - peak) % wander_period}
     case = Case("resets_ahb", "prng", 909, lanes=lanes, figures=("latency",))
     epsilon = -0.7 * 2 ** -13
     channel = Channel(19, epsilon, -0.01)

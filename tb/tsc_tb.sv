@@ -426,7 +426,8 @@ module tsc_tb;
           fail($sformatf("symbol %0d left before its last pilot entered the core domain", symbol));
         end else begin
           latency = int'(cycle - pilot_entry[symbol]);
-          $display("[%0t] symbol %0d first word, %0d cycles after its last pilot entered", $time, symbol, latency);
+          $display("[%0t] symbol %0d first word, %0d cycles after its last pilot entered, lane 0 ahead by %0.3f words",
+                   $time, symbol, latency, lane_zero_lead(symbol));
           latency_count++;
           if (latency > max_latency) begin
             max_latency = latency;
