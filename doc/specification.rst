@@ -305,10 +305,10 @@ word at the east pins with eq_ready high, at most 64 core cycles. Word 2,044 is 
 the core domain at the second synchronizer stage's edge given in Lane receive. The testbench computes that edge from the
 rx_clk0 edge at which it drives the word and counts to the core_clk edge that transfers the first corrected word.
 
-The design misses the requirement. Word 2,044 waits in lane 0's FIFO until deskew reads it in its turn, 8 cycles when
-lane 0's marker is the latest of the four, 28 when lane 0 leads by 3 words of skew and 1 of wander, and up to 34 when the
+The design misses the requirement. Word 2,044 waits in lane 0's FIFO until deskew reads it in its turn, 12 cycles when
+lane 0's marker is the latest of the four, 28 when lane 0 leads by 3 words of skew and 1 of wander, and up to 38 when the
 symbol follows the previous payload without idle cycles, since deskew's Read state then starts 15 cycles after the
-previous word 2,047. From deskew's output the fit, corrector and rotator take the cycles in the table below; the data
+previous word 2,047. With the 58 cycles from deskew's output below, the latency is therefore at most 96 cycles. From deskew's output the fit, corrector and rotator take the cycles in the table below; the data
 window is fetched during the fit.
 
 ==========================================================  ======
