@@ -128,11 +128,14 @@ Routing
 -------
 
 Signals and clocks route on M2 to M7, with M1 used for pin access only. Global routing derates M2 by 50%, M3 by 30% and
-M4 to M7 by 20%; the reserved M7 tracks are obstructions. Timing is repaired with global-route parasitics before the
-database is saved, with 20% slew margin and 13 ps hold margin. A stage of its own (shift_hold.tcl) then loads both
-modes at once on the global route's parasitics (merged_modes.tcl: the functional constraints, and the shift mode's test
-clock added on the same ports, physically exclusive with the functional clocks), repairs setup and then hold with 13 ps
-of hold margin and no setup margin, and reroutes what moved. With both modes loaded a hold buffer for a shift path is
+M4 to M7 by 20%; the reserved M7 tracks are obstructions. Slew, capacitance and timing are repaired with global-route
+parasitics before the database is saved, with 20% slew margin and 13 ps hold margin. The electrical repair also buffers
+every net with more than 100 um of wire from driver to load, because a long net reads much slower routed than in the
+global route's estimate (a 136 um net from a BUFx2 read 213 ps there and 364 ps routed). A stage of its own
+(shift_hold.tcl) then loads both modes at once on the global route's parasitics (merged_modes.tcl: the functional
+constraints, and the shift mode's test clock added on the same ports, physically exclusive with the functional clocks),
+repairs setup and then hold with 13 ps of hold margin and no setup margin, repairs the electrical limits again in the
+same way, and reroutes what moved. With both modes loaded a hold buffer for a shift path is
 weighed against the functional setup slack of every path that it also lies on. Detailed routing starts from that
 database after timing the functional mode again. Decap and filler cells go in before detailed routing,
 so that the router sees them. The database is written before extraction, because extraction drops the router's patches.

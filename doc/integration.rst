@@ -2,10 +2,11 @@ Llandovery-TSC integration notes
 ================================
 
 ``tsc`` is a flat hard block of 288.36 x 181.98 um in ASAP7 with its origin at the lower left corner. Signals route on
-M1 to M7, and M8 and M9 carry only VDD and VSS as a continuation of the chip's grid. Release 1.2 is run r14: the whole
-flow from synthesis, and then a buffer at each hrdata pin, placed and routed by ECO on that database. Its pins, outline
-and grid are those of releases 1.0 and 1.1 (runs r12 and r13), and its clock tree is new. Each figure below names the
-run that measured it; figures of r12 and r13 were not measured again on r14 where they are left. The pin, strap and port-timing
+M1 to M7, and M8 and M9 carry only VDD and VSS as a continuation of the chip's grid. Release 1.3 is run r15: the whole
+flow from synthesis, and then a buffer at each hrdata pin, placed and routed by ECO on that database. Its RTL, pins,
+outline, grid and clock tree are those of release 1.2 (run r14), laid out again with long nets buffered. Each figure
+below names the run that measured it; the figures of runs r12 to r14 were not measured again on r15 where they are
+left, apart from the totals of drop and power, which r15's sign-off gives the same to 0.01 mW and 0.01%. The pin, strap and port-timing
 tables are written by ``scripts/pin_table.tcl`` (from the database) and ``scripts/port_timing.tcl`` (from the timing
 models).
 

@@ -148,9 +148,19 @@ area without the 14,396 um2 of macros.
      - 0
      - 0 beyond stock classes (default draw); router 1 marker left on an NDR net's pin, 0 in sign-off's check
      - 14,183 (before filler)
+   * - r15
+     - release 1.3: release 1.2's RTL, the whole flow from synthesis in a clean clone with long nets buffered before
+       detailed routing (global-route stage run twice), then the pin-buffer ECO; sign-off of both databases
+     - +12.9
+     - 0
+     - met
+     - met in both modes at SS, TT and FF (worst +4.5 at FF)
+     - 0
+     - 0 beyond stock classes (default draw); router 0 markers, 0 in sign-off's check
+     - 14,213 (before filler)
 
 Records: r01 and r02 in r01_r02_synthesis.rst, r03 and r04 in r03_r04_first_placement.rst, r05 in r05_place/record.rst,
 r06 and r07 in r06_r07_clock_tree.rst, r08 and r09 in r08_r09_routed.rst with r09's picture and report excerpts in
-r09_route/, r10 in r10_closure.rst with its picture and report excerpts in r10_route/, r11 in r11_closure.rst and r11_route/, r12 in r12_closure.rst and r12_route/, r13 in r13_eco.rst and r13_eco/, r14 in r14_release.rst and r14/. From r09 on, timing is sign-off's,
+r09_route/, r10 in r10_closure.rst with its picture and report excerpts in r10_route/, r11 in r11_closure.rst and r11_route/, r12 in r12_closure.rst and r12_route/, r13 in r13_eco.rst and r13_eco/, r14 in r14_release.rst and r14/, r15 in r15_release.rst and r15/. From r09 on, timing is sign-off's,
 with extracted parasitics. runs/signoff.csv holds the figures of the last recorded sign-off run, written by
-`signoff run signoff/tsc.toml --record` (rows tsc) and `signoff run signoff/tsc_eco.toml --record` (rows tsc-eco), both of run r14, against which the sign-off's record check compares later runs.
+`signoff run signoff/tsc.toml --record` (rows tsc) and `signoff run signoff/tsc_eco.toml --record` (rows tsc-eco), both of run r15, against which the sign-off's record check compares later runs.
