@@ -234,8 +234,12 @@ fault target that builds a bad copy and passes only if the check fails on it.
      - a four-state simulation in Icarus from X with every reset at its minimum length, then no X or Z on eq_valid,
        hreadyout or hresp, and a defined read of every register; also on a netlist (``reset-x-netlist``)
      - eq_valid without its reset
+   * - ``bench-x``
+     - the testbench's runs in a four-state simulation in Icarus, each to BENCH PASS, so that a bit that nothing drives,
+       which Verilator's two-state runs read as 0, fails the bench at the ports; CI runs the registers case alone
+     - deskew with the diagonal of older_than (a lane compared with itself) left undriven
 
 Icarus cannot elaborate assignments of whole unpacked arrays (in the pilot product, rotator and corrector), so the reset
-bench simulates the RTL after elaboration by Yosys, whose multiplexers pass X on as the conditional operator does. The
-kit's cell models cover RVT only, so LVT and SLVT cells are simulated with the RVT model of the same function. Both
-simulations have zero delay.
+bench and the four-state testbench simulate the RTL after elaboration by Yosys, whose multiplexers pass X on as the
+conditional operator does. The kit's cell models cover RVT only, so LVT and SLVT cells are simulated with the RVT model
+of the same function. Every one of these simulations has zero delay.

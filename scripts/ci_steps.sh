@@ -30,6 +30,9 @@ step place make place-check THREADS="$THREADS"
 # four-state reset simulation, and the same bench on a copy whose eq_valid has no reset
 step reset-x make reset-x reset-x-fault
 
+# the bench's registers run in four-state simulation, and on a copy of deskew with undriven bits
+step bench-x make bench-x bench-x-fault BENCH_X_TESTS=registers
+
 # scan flush through every chain of the placed netlist, and on a copy with two chains crossed
 step scan-flush make scan-flush scan-flush-fault CHECK_ODB=build/flow/global_place.odb
 

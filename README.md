@@ -108,8 +108,9 @@ models with it), and GNU make. The ASAP7 platform is read where it is installed
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` and prints one line 'ci: N passed, N failed' |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`; the flow through global placement with `signoff run --early` and the floorplan and scan rules (also on a copy with one macro flipped, where they must fail); the four-state reset bench, the scan flush on the placed netlist and the cell report, each also on a bad copy |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`; the flow through global placement with `signoff run --early` and the floorplan and scan rules (also on a copy with one macro flipped, where they must fail); the four-state reset bench, the testbench's registers run in four-state simulation, the scan flush on the placed netlist and the cell report, each also on a bad copy |
 | `make sim` | the twelve bench runs in Verilator, outside sign-off |
+| `make bench-x` | the twelve bench runs in four-state simulation in Icarus, on the RTL as Yosys elaborates it (`BENCH_X_TESTS` names a subset), where a bit that nothing drives is X; `bench-x-fault` must fail on a copy of deskew with four such bits |
 | `make cases` | regenerates tests/cases from the reference model (model/gen_cases.py) |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | the flow to each stage, in build/flow (the flow database) |
 | `make eco-gds`, `make eco-views` | the pin-buffer ECO on the flow's final database, and its views, in build/eco (the release database) |
