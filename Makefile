@@ -24,7 +24,8 @@ test: bench
 
 # The whole sign-off: the flow to GDS, the sign-off command in both modes at every corner, then
 # the project's own checks on the final database, each also on a bad copy where it must fail;
-# then the same for the ECO database with the hrdata pin buffers (eco/eco.mk).
+# then the same for the ECO database with the hrdata pin buffers (eco/eco.mk). The four-state
+# testbench reads only the RTL, which the ECO leaves as it is, so it runs once.
 SIGNOFF_OUT := build/signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -34,7 +35,7 @@ OWN_CHECKS := clock-report gray-report cell-report clock-report-fault gray-repor
 
 signoff: gds views
 	signoff run signoff/tsc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) -k $(OWN_CHECKS) CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
+	$(MAKE) -k $(OWN_CHECKS) bench-x bench-x-fault CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 	  CHECK_STAGE=final RESET_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status

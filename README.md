@@ -114,7 +114,7 @@ models with it), and GNU make. The ASAP7 platform is read where it is installed
 | `make cases` | regenerates tests/cases from the reference model (model/gen_cases.py) |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | the flow to each stage, in build/flow (the flow database) |
 | `make eco-gds`, `make eco-views` | the pin-buffer ECO on the flow's final database, and its views, in build/eco (the release database) |
-| `make signoff` | the flow to GDS, `signoff run signoff/tsc.toml` in both modes, and every own check below on the final database; then the ECO, `signoff run signoff/tsc_eco.toml` and every own check on the ECO database (`make eco-signoff`) |
+| `make signoff` | the flow to GDS, `signoff run signoff/tsc.toml` in both modes, every own check below on the final database and the four-state testbench on the RTL; then the ECO, `signoff run signoff/tsc_eco.toml` and every own check on the ECO database (`make eco-signoff`) |
 | `make port-edges` | each functional output's edge and clock-to-output at its pin at SS (`-fault`: must fail on the flow's database) |
 | `make clock-report gray-report cell-report` | skew and insertion per domain, the Gray bus report, SLVT share and utilization |
 | `make scan-flush reset-x check-floorplan` | scan flush through all 24 chains, four-state reset simulation, floorplan and scan rules |
