@@ -121,7 +121,14 @@ models with it), and GNU make. The ASAP7 platform is read where it is installed
 | `make bench` | `signoff run --only lock,design,bench` |
 
 Each own check has a target with `-fault` appended (`check-floorplan-broken` for the floorplan) that builds a bad copy
-and passes only if the check fails on it. build/ is a work folder; each stage saves its database there and reruns only
+and passes only if the check fails on it.
+
+Sign-off's bench runs in Verilator, which has two states and reads a bit that nothing drives as 0, so such a fault
+changes none of its outputs. `make bench-x` runs the same bench and cases in Icarus, where that bit is X and reaches the
+ports. With the four diagonal bits of deskew's older_than undriven, the registers run reads ABORT_COUNT as 0000xxxx
+and receives none of its 4 symbols. All twelve runs passed on the RTL of commit 611b5c6, in 262 to 949 s each with
+the twelve side by side (`make bench-x BENCH_X_JOBS=12`). CI runs the registers case alone and the fault copy, about
+3 minutes. build/ is a work folder; each stage saves its database there and reruns only
 when the content of its inputs changes.
 
 ## Open items
@@ -133,6 +140,9 @@ when the content of its inputs changes.
 - The 100 um wire limit rests on one net's gap between the global route's estimate and the routed slew (213 against
   364 ps); the gap was not measured over the whole design, and one short net, a flop's output, still left routing over
   the limit in r15 and was mended by the ECO round's threshold swap.
+- An undriven or unknown bit is found only where it reaches a port in a four-state run, and CI runs one of the twelve
+  (registers). Lint does not stand in: `verilator --lint-only -Wall` and Yosys's `check` report nothing on the copy of
+  deskew whose four older_than bits are undriven.
 - No test has a core reset arrive while a transfer waits in the register port's BUS_SEND state (rtl/tsc_ahb_regs.sv,
   lines 134 to 136, the only uncovered lines).
 - The deskew mend is covered by close-symbol cases at g = 0, 2, 3, 5 and 11 idle cycles, with lane 0 up to 3.96 words ahead;
