@@ -13,8 +13,9 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 [doc/design_review.rst](doc/design_review.rst), the implementation in [doc/implementation.rst](doc/implementation.rst),
 the notes for chip integration in [doc/integration.rst](doc/integration.rst), and the runs in [runs/runs.rst](runs/runs.rst).
 
-**Status: release 1.3, the design, scripts and sign-off configuration of commit 20f0240 (later commits change documents
-and records only). Not signed off: SIGNOFF OPEN, with the pilot latency as the one item listed in signoff/pending.**
+**Status: release 1.3, the design, scripts and sign-off configuration of commit 20f0240 (later commits change documents,
+records and tests only; the four-state testbench, `make bench-x`, came after run r15 and was not part of its sign-off).
+Not signed off: SIGNOFF OPEN, with the pilot latency as the one item listed in signoff/pending.**
 Release 1.3 is release 1.2's RTL laid out again from synthesis in run r15 ([runs/r15_release.rst](runs/r15_release.rst)),
 in a clean clone with an empty build folder, with a flow that buffers every net carrying over 100 um of wire before
 detailed routing: release 1.2's layout had one such net, a BUFx2 driving 10 loads up to 125 um away, over the data
@@ -121,15 +122,15 @@ models with it), and GNU make. The ASAP7 platform is read where it is installed
 | `make bench` | `signoff run --only lock,design,bench` |
 
 Each own check has a target with `-fault` appended (`check-floorplan-broken` for the floorplan) that builds a bad copy
-and passes only if the check fails on it.
+and passes only if the check fails on it. build/ is a work folder; each stage saves its database there and reruns only
+when the content of its inputs changes.
 
 Sign-off's bench runs in Verilator, which has two states and reads a bit that nothing drives as 0, so such a fault
 changes none of its outputs. `make bench-x` runs the same bench and cases in Icarus, where that bit is X and reaches the
 ports. With the four diagonal bits of deskew's older_than undriven, the registers run reads ABORT_COUNT as 0000xxxx
 and receives none of its 4 symbols. All twelve runs passed on the RTL of commit 611b5c6, in 262 to 949 s each with
 the twelve side by side (`make bench-x BENCH_X_JOBS=12`). CI runs the registers case alone and the fault copy, about
-3 minutes. build/ is a work folder; each stage saves its database there and reruns only
-when the content of its inputs changes.
+3 minutes.
 
 ## Open items
 
